@@ -112,11 +112,11 @@ S6    minor     The top is about 38,000 cells, against the     None yet: the out
                 11,000 estimate, mostly the output buffer and  the two crossbar stages are required. Clock
                 the crossbar registers.                        gating of their enables would remove the
                                                                enable multiplexers.
-S7    serious   Stepping B opens the lane root gates on the    None yet: stepping A's tready must follow the  eco/ lane-clock probe,
-                input stream's valid, but s_axis_tready waits  gates' own enable, so that the respin's new    signoff/pending
-                on the input port's own registers, so the      enable reaches it in metal. Open until RTL
-                first beat is still taken at E + 3 and the     freeze.
-                head-of-column delay that R8 promises to
-                remove stays.
+S7    serious   Stepping B opens the lane root gates on the    Stepping A's tready rises on a granted column  bench test=head,
+                input stream's valid, but s_axis_tready waits  once the lane gates' enable net is high, so    make eco-rtl (lane gate
+                on the input port's own registers, so the      stepping B's new enable moves it too. The      probe, head_cycles 2)
+                first beat is still taken at E + 3 and the     first beat then comes at E + 2 in stepping B,
+                head-of-column delay that R8 promises to       and at E + 2 in stepping A while the gates
+                remove stays.                                  are still open.
 ====  ========  =============================================  =============================================  ==================================
 

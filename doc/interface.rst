@@ -76,7 +76,9 @@ m_axis_tready low          the engine holds its output; once 12 beats wait,
                            it stops reading results, and when both halves of
                            the point banks are busy, tready falls
 idle engine                the first beat is accepted three cycles after the
-                           edge that first samples tvalid high
+                           edge that first samples tvalid high, or two
+                           cycles while the root clock gates are still open
+                           (up to 63 cycles after the lanes' last work)
 =========================  ==================================================
 
 With the input offering beats back to back and the output never stalling,

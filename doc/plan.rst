@@ -278,11 +278,17 @@ Head of column
 ~~~~~~~~~~~~~~
 
 With the engine configured and no column in flight, all five root clock
-gates are closed. When tvalid rises, the input port registers it, the
-sequencer starts and sets lane_clock_enable, the gates open, and only then
-does tready rise. If tvalid is first sampled high at clock edge E, the
-first beat is accepted at edge E + 3 in stepping A. Stepping B opens the
-gates on the registered tvalid itself, a cycle earlier.
+gates are closed. When tvalid rises, the input port registers it and the
+sequencer grants the column a half. tready rises at the next edge at which
+the lane gates' enable (lane_clock_enable) is high, so it waits until the
+sequencer has opened the gates. If tvalid is first sampled high at clock
+edge E, the first beat is accepted at edge E + 3 in stepping A. A column
+that comes within 63 cycles of the lanes' last work finds the gates still
+open, and its first beat is accepted at E + 2.
+
+Stepping B opens the gates on the registered tvalid itself, a cycle
+earlier. Because tready follows the gates' enable net, the first beat is
+then accepted at E + 2 on an idle engine too.
 
 Configuration
 ~~~~~~~~~~~~~

@@ -56,7 +56,12 @@ diff -ruN a/rtl/fft_engine.sv b/rtl/fft_engine.sv
      .test_enable(scan_en),
      .gated_clk(lane_clk[3])
    );
-@@ -238,6 +244,7 @@
+@@ -235,10 +241,11 @@
+     .s_axis_tready(s_axis_tready),
+     .load_grant(load_grant),
+     .load_half(load_half),
+-    .gate_enable(lane_clock_enable),
++    .gate_enable(lane_gate_enable),
      .beat_pending(beat_pending),
      .column_loaded(column_loaded),
      .column_short_event(column_short_event),
@@ -67,7 +72,7 @@ diff -ruN a/rtl/fft_engine.sv b/rtl/fft_engine.sv
 diff -ruN a/rtl/input_port.sv b/rtl/input_port.sv
 --- a/rtl/input_port.sv
 +++ b/rtl/input_port.sv
-@@ -19,6 +19,9 @@
+@@ -20,6 +20,9 @@
    output logic column_loaded,
    output logic column_short_event,
  
@@ -77,7 +82,7 @@ diff -ruN a/rtl/input_port.sv b/rtl/input_port.sv
    // beats for the lanes
    output logic beat_valid,
    output logic beat_half,
-@@ -76,6 +79,7 @@
+@@ -77,6 +80,7 @@
    end
  
    assign accepted = valid_q & ready_seen;
@@ -139,7 +144,7 @@ diff -ruN a/rtl/register_file.sv b/rtl/register_file.sv
 diff -ruN a/tb/fft_engine_tb.sv b/tb/fft_engine_tb.sv
 --- a/tb/fft_engine_tb.sv
 +++ b/tb/fft_engine_tb.sv
-@@ -19,7 +19,7 @@
+@@ -19,12 +19,12 @@
    localparam int READY = 0;
    localparam int INIT_BUSY = 1;
    localparam int COLUMN_DONE = 2;
@@ -148,6 +153,12 @@ diff -ruN a/tb/fft_engine_tb.sv b/tb/fft_engine_tb.sv
    localparam int BUSY = 4;
  
    // limits from the specification
+   localparam int GENERATION_CYCLES = 6000;
+-  localparam int HEAD_CYCLES = 3;
++  localparam int HEAD_CYCLES = 2;
+   localparam real RESET_NS = 40.0;
+   localparam real REG_PERIOD_NS = 4.0;
+ 
 @@ -789,11 +789,25 @@
      send_column(1, NO_TLAST, 1);
      send_column(2, BEATS - 1, 2);
@@ -176,7 +187,7 @@ diff -ruN a/tb/fft_engine_tb.sv b/tb/fft_engine_tb.sv
    endtask
  
    task automatic test_registers();
-@@ -1282,7 +1296,7 @@
+@@ -1259,7 +1273,7 @@
          test_backpressure();
        end
        "tlast": begin

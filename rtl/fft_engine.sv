@@ -235,6 +235,7 @@ module fft_engine
     .s_axis_tready(s_axis_tready),
     .load_grant(load_grant),
     .load_half(load_half),
+    .gate_enable(lane_clock_enable),
     .beat_pending(beat_pending),
     .column_loaded(column_loaded),
     .column_short_event(column_short_event),

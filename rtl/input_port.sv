@@ -15,6 +15,7 @@ module input_port
   // sequencer
   input  logic load_grant,
   input  logic load_half,
+  input  logic gate_enable,
   output logic beat_pending,
   output logic column_loaded,
   output logic column_short_event,
@@ -160,7 +161,8 @@ module input_port
 
   // Offer the next cycle
   // A beat taken at the coming edge must still belong to this column and
-  // find the hold register empty.
+  // find the hold register empty. A granted column is offered once the lane
+  // gates' enable is high, so that stepping B's earlier enable moves tready too.
   assign column_continues = column_active & !column_end & !fill_active & !column_short_event;
   assign room = s_axis_tready ? beat_count_next <= BEAT_BITS'(BEATS - 2) : 1'b1;
 
@@ -168,7 +170,7 @@ module input_port
     if (!rst_n) begin
       s_axis_tready <= 1'b0;
     end else begin
-      s_axis_tready <= column_continues & !held_valid_next & room;
+      s_axis_tready <= (column_continues | load_grant) & gate_enable & !held_valid_next & room;
     end
   end
 

@@ -25,11 +25,6 @@ from = ["rst_n", "reg_rst_n"]
 modes = ["func"]
 reason = "each reset is released through a reset_sync in its own domain"
 
-[[crossing]]
-scheme = "synchroniser"
-from = ["rst_n", "reg_rst_n"]
-reason = "each reset reaches the other domain through a sync_2ff, so that it asserts there synchronously"
-
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
