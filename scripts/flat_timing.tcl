@@ -201,6 +201,7 @@ if {[llength $falling]} {
 set earliest {}
 set latest {}
 set unclocked 0
+set spread {}
 set registers [all_registers -rise_clock clk -clock_pins]
 foreach pin $registers {
   set arrival [get_property $pin arrival_max_rise]
@@ -214,6 +215,19 @@ foreach pin $registers {
   if {$latest eq "" || $arrival > [lindex $latest 0]} {
     set latest [list $arrival [get_full_name $pin]]
   }
+  set name [get_full_name $pin]
+  set group [expr {[regexp {^(u_lane[0-9]+|u_split)/} $name -> level] ? $level : "top"}]
+  if {[string match fakeram* [get_property [get_cells -of_objects $pin] ref_name]]} {
+    append group " banks"
+  }
+  if {![dict exists $spread $group]} {
+    dict set spread $group [list $arrival $arrival 0]
+  }
+  lassign [dict get $spread $group] low high count
+  dict set spread $group [list [expr {min($low, $arrival)}] [expr {max($high, $arrival)}] [incr count]]
+}
+dict for {group range} $spread {
+  puts [format "flat_timing: %s: clock arrival %s %.1f to %.1f ps (%d pins)" $session $group {*}$range]
 }
 if {$unclocked} {
   lappend failures "$unclocked of [llength $registers] register clock pins have no arrival of clk"

@@ -110,40 +110,93 @@ if {$zero ne "NULL"} {
   $zero setDoNotTouch 0
 }
 
+# Order a band in columns from west to east
+# Inside a band the chain runs up and down in columns of about 8 um, with an
+# even column count so that it starts and ends at the south edge near the pins.
+proc column_order {band} {
+  set left [lindex [[lindex $band 0] getLocation] 0]
+  set right [lindex [[lindex $band end] getLocation] 0]
+  set width [expr {max(1, $right - $left + 1)}]
+  set columns [expr {max(2, 2 * round($width / 16000.0))}]
+  set keyed {}
+  foreach inst $band {
+    lassign [$inst getLocation] x y
+    set column [expr {min($columns - 1, ($x - $left) * $columns / $width)}]
+    set key [expr {$column % 2 ? -$y : $y}]
+    lappend keyed [list $column $key $inst]
+  }
+  return [serpentine $keyed]
+}
+
+proc serpentine {keyed} {
+  lmap item [lsort -command {apply {{a b} {
+    set order [expr {[lindex $a 0] - [lindex $b 0]}]
+    if {$order == 0} {
+      set order [expr {[lindex $a 1] - [lindex $b 1]}]
+    }
+    return $order
+  }}} $keyed] {lindex $item 2}
+}
+
+# Order a band in loops that start and end at the scan pins
+# West and then east of the pins, the chain runs out along the lower half of
+# the band and back along the upper half, in columns of 16 um, so that its
+# last flop stands near scan_out.
+proc loop_order {band pin_x} {
+  set ordered {}
+  foreach side {west east} {
+    set flops {}
+    foreach inst $band {
+      set x [lindex [$inst getLocation] 0]
+      if {($x < $pin_x) == ($side eq "west")} {
+        lappend flops $inst
+      }
+    }
+    if {![llength $flops]} {
+      continue
+    }
+    set heights [lsort -integer [lmap inst $flops {lindex [$inst getLocation] 1}]]
+    set middle [lindex $heights [expr {[llength $heights] / 2}]]
+    set out {}
+    set back {}
+    foreach inst $flops {
+      lassign [$inst getLocation] x y
+      set column [expr {abs($x - $pin_x) / 16000}]
+      if {$y < $middle} {
+        lappend out [list $column [expr {$column % 2 ? -$y : $y}] $inst]
+      } else {
+        lappend back [list [expr {-$column}] [expr {$column % 2 ? $y : -$y}] $inst]
+      }
+    }
+    lappend ordered {*}[serpentine $out] {*}[serpentine $back]
+  }
+  return $ordered
+}
+
 # Stitch each clock's flops in bands
-# The flops are split by x into one band a chain with equal counts. Inside a
-# band the chain runs up and down in columns of about 8 um, with an even
-# column count so that it starts and ends at the south edge near the pins.
+# The flops are split into one band a chain with equal counts, by x in
+# columns, or by y in rows, where each chain loops from its scan pins.
+set bands [expr {[info exists ::env(SCAN_CHAIN_BANDS)] ? $::env(SCAN_CHAIN_BANDS) : "columns"}]
+set axis [expr {$bands eq "rows" ? 1 : 0}]
 set buffer_master [$db findMaster BUFx2_ASAP7_75t_L]
 set report {}
 set freed {}
 foreach {clock count} $plan {
-  set flops [lsort -command {apply {{a b} {
-    expr {[lindex [$a getLocation] 0] - [lindex [$b getLocation] 0]}
-  }}} [dict get $domains $clock]]
+  set flops [lsort -command [list apply {{axis a b} {
+    expr {[lindex [$a getLocation] $axis] - [lindex [$b getLocation] $axis]}
+  }} $axis] [dict get $domains $clock]]
   set total [llength $flops]
   for {set chain 0} {$chain < $count} {incr chain} {
     set first [expr {$chain * $total / $count}]
     set last [expr {($chain + 1) * $total / $count - 1}]
     set band [lrange $flops $first $last]
-    set left [lindex [[lindex $band 0] getLocation] 0]
-    set right [lindex [[lindex $band end] getLocation] 0]
-    set width [expr {max(1, $right - $left + 1)}]
-    set columns [expr {max(2, 2 * round($width / 16000.0))}]
-    set keyed {}
-    foreach inst $band {
-      lassign [$inst getLocation] x y
-      set column [expr {min($columns - 1, ($x - $left) * $columns / $width)}]
-      set key [expr {$column % 2 ? -$y : $y}]
-      lappend keyed [list $column $key $inst]
+    if {$bands eq "rows"} {
+      set pin [$block findBTerm "scan_in\[$port_bit\]"]
+      set pin_x [[$pin getBBox] xMin]
+      set ordered [loop_order $band $pin_x]
+    } else {
+      set ordered [column_order $band]
     }
-    set ordered [lmap item [lsort -command {apply {{a b} {
-      set order [expr {[lindex $a 0] - [lindex $b 0]}]
-      if {$order == 0} {
-        set order [expr {[lindex $a 1] - [lindex $b 1]}]
-      }
-      return $order
-    }}} $keyed] {lindex $item 2}]
 
     # Connect the scan inputs along the chain
     set scan_in [$block findBTerm "scan_in\[$port_bit\]"]

@@ -70,6 +70,11 @@ set_propagated_clock [all_clocks]
 set_wire_rc -clock -layer M5
 estimate_parasitics -placement
 
+# Build the root gates' trunks at the top
+if {[info exists ::env(CLOCK_TRUNKS_TCL)]} {
+  source $::env(CLOCK_TRUNKS_TCL)
+}
+
 # Repair the scan enable tree, then setup and hold
 # Placement saw scan_en as a constant and left its fanout unbuffered.
 repair_design_helper

@@ -77,8 +77,19 @@ export POST_CTS_TCL = flow/common/cts_post.tcl
 export FLOW_SDC_FILE = constraints/fft_engine_flow.sdc
 export SCAN_CHAINS = clk 3 reg_clk 1
 export SCAN_FIRST_PORT = 20
+# Stitch in rows that loop from the scan pins, because chains in columns
+# ended up to 385 um from scan_out and missed its budget.
+export SCAN_CHAIN_BANDS = rows
 export SPARE_FLOPS_ON_LEAVES = 0
 export SKIP_CTS_REPAIR_TIMING = 1
+# Repeat each root gate's trunk every 100 um and delay the gate until its
+# partition's registers meet the top's mean arrival at SS.
+export CLOCK_TRUNKS_TCL = flow/fft_engine/trunks.tcl
+export CLOCK_TRUNK_PITCH = 100
+export CLOCK_TRUNK_BUFFER = BUFx12_ASAP7_75t_L
+export CLOCK_TRUNK_GATE = ICGx4_ASAP7_75t_R
+export CLOCK_TRUNK_DELAY_BUFFER = BUFx2_ASAP7_75t_R
+export CLOCK_TRUNK_TOLERANCE = 8
 export CTS_BUF_LIST = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
 export HOLD_SLACK_MARGIN = 10
 export SKIP_REPORT_METRICS = 1

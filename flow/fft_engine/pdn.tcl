@@ -14,7 +14,9 @@ add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 4.856 -pitch 10.8 -offs
 add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 3.4 -pitch 10 -offset 2.5
 add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 3.4 -pitch 10 -offset 2.5
 add_pdn_connect -grid top -layers {M1 M2}
-add_pdn_connect -grid top -layers {M2 M7}
+# Space the stacked cuts from M2 to M7 at 78 nm, because the default array
+# puts V6 cuts 34 nm apart and breaks the kit's V6 spacing rule.
+add_pdn_connect -grid top -layers {M2 M7} -cut_pitch 0.078
 add_pdn_connect -grid top -layers {M7 M8}
 # Space the M8 to M9 cuts at 114 nm, because the default array breaks the
 # kit's via spacing rule at this strap width.

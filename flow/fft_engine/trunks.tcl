@@ -1,0 +1,185 @@
+# Root gate trunks
+
+# Drive each root gate's trunk through repeaters
+# The tree builder leaves a gated clock with one sink unbuffered, so a root
+# gate drove up to 340 um of wire to its partition's clock pin (0.52 ns of
+# slew at SS). The repeaters stand along the strip and then under the pin.
+set block [ord::get_db_block]
+set microns [$block getDbUnitsPerMicron]
+set trunk_pitch [expr {$::env(CLOCK_TRUNK_PITCH) * $microns}]
+set trunk_buffer $::env(CLOCK_TRUNK_BUFFER)
+set gates {}
+foreach inst [$block getInsts] {
+  if {[regexp {^u_(lane|split)_gate[0-9]*/u_cell$} [$inst getName]]} {
+    lappend gates $inst
+  }
+}
+if {[llength $gates] != 5} {
+  utl::error FLW 881 "trunks: [llength $gates] root gates found, 5 expected"
+}
+
+proc partition_pin {net} {
+  foreach iterm [$net getITerms] {
+    if {[[[$iterm getInst] getMaster] isBlock]} {
+      return $iterm
+    }
+  }
+  return NULL
+}
+
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return NULL
+}
+
+# Take out buffers that an earlier repair put on a trunk
+proc trunk_buffers {net} {
+  set found {}
+  for {set depth 0} {$depth < 20} {incr depth} {
+    if {[partition_pin $net] ne "NULL"} {
+      return $found
+    }
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend loads [$iterm getInst]
+      }
+    }
+    if {[llength $loads] != 1 || ![string match BUF* [[[lindex $loads 0] getMaster] getName]]} {
+      utl::error FLW 882 "trunks: [$net getName] does not lead to one partition pin"
+    }
+    lappend found [[lindex $loads 0] getName]
+    set net [[[lindex $loads 0] findITerm Y] getNet]
+  }
+  utl::error FLW 883 "trunks: [$net getName] is too deep"
+}
+
+foreach gate $gates {
+  set net [[$gate findITerm GCLK] getNet]
+  set buffers [trunk_buffers $net]
+  if {[llength $buffers]} {
+    puts "trunks: removing [join $buffers {, }] from [$net getName]"
+    remove_buffers {*}$buffers
+  }
+  set pin [partition_pin $net]
+  if {$pin eq "NULL"} {
+    utl::error FLW 888 "trunks: [$net getName] still has buffers"
+  }
+  lassign [[$gate findITerm GCLK] getAvgXY] found gate_x gate_y
+  lassign [$pin getAvgXY] found pin_x pin_y
+  set pin_y [expr {$pin_y - 3 * $microns}]
+
+  # Space the repeaters evenly along the L from the gate to the pin
+  set run_x [expr {abs($pin_x - $gate_x)}]
+  set run_y [expr {abs($pin_y - $gate_y)}]
+  set length [expr {$run_x + $run_y}]
+  set count [expr {max(1, int(ceil($length / $trunk_pitch)))}]
+  set load [get_pins [[$pin getInst] getName]/[[$pin getMTerm] getName]]
+  for {set k $count} {$k >= 1} {incr k -1} {
+    set along [expr {$length * $k / $count}]
+    if {$along <= $run_x} {
+      set x [expr {$gate_x + ($pin_x > $gate_x ? $along : -$along)}]
+      set y $gate_y
+    } else {
+      set x $pin_x
+      set y [expr {$gate_y + ($pin_y > $gate_y ? 1 : -1) * ($along - $run_x)}]
+    }
+    set name [string map {/ _} [$gate getName]]_trunk_$k
+    set buffer [insert_buffer -buffer_cell $trunk_buffer -load_pins $load \
+      -location [list [expr {double($x) / $microns}] [expr {double($y) / $microns}]] \
+      -buffer_name $name -net_name ${name}_net]
+    # The command appends a number to the name that it is given
+    set load [get_pins [get_full_name $buffer]/A]
+  }
+  puts [format "trunks: %s to %s, %.0f um, %d repeaters" [$gate getName] [[$pin getInst] getName] \
+    [expr {double($length) / $microns}] $count]
+}
+
+# Size the root gates for their first repeater
+foreach gate $gates {
+  replace_cell [$gate getName] $::env(CLOCK_TRUNK_GATE)
+}
+
+# Read a partition's insertion delay from its slow view
+proc view_insertion {master} {
+  set path $::env(PARTITION_VIEWS)/${master}_slow.lib
+  set text [read [open $path]]
+  set values {}
+  foreach kind {min_clock_tree_path max_clock_tree_path} {
+    if {![regexp "timing_type : $kind;\[^v\]*values\\(\"(\[0-9.\]+)\"" $text -> value]} {
+      utl::error FLW 884 "trunks: $path has no $kind rise"
+    }
+    lappend values $value
+  }
+  return [expr {([lindex $values 0] + [lindex $values 1]) / 2.0}]
+}
+
+# Balance the partitions' registers with the top's
+# Delay ahead of a root gate moves its partition's registers to the mean
+# arrival at the top's own registers, and also gives the gate's enable more of
+# the cycle. Arrivals are read at the slow corner.
+proc mean_top_arrival {} {
+  set total 0.0
+  set count 0
+  foreach pin [all_registers -rise_clock clk -clock_pins] {
+    set cell [get_cells -of_objects $pin]
+    if {[string match fft_* [get_property $cell ref_name]]} {
+      continue
+    }
+    set arrival [get_property $pin arrival_max_rise]
+    if {[string is double -strict $arrival] && abs($arrival) < 1e20} {
+      set total [expr {$total + $arrival}]
+      incr count
+    }
+  }
+  if {!$count} {
+    utl::error FLW 885 "trunks: no top register has a clock arrival"
+  }
+  return [expr {$total / $count}]
+}
+
+set delay_buffer $::env(CLOCK_TRUNK_DELAY_BUFFER)
+estimate_parasitics -placement
+set mean [mean_top_arrival]
+puts [format "trunks: top registers' mean clock arrival %.1f ps" $mean]
+foreach gate $gates {
+  set end [partition_pin [[$gate findITerm GCLK] getNet]]
+  if {$end ne "NULL"} {
+    utl::error FLW 886 "trunks: [$gate getName] drives its partition without repeaters"
+  }
+  set ends {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      set clock [$inst findITerm clk]
+      if {[string match "[string map {/ _} [$gate getName]]_trunk_*" [[driver_of [$clock getNet]] getName]]} {
+        set end $clock
+      }
+    }
+  }
+  if {$end eq "NULL"} {
+    utl::error FLW 887 "trunks: no partition clock pin behind [$gate getName]"
+  }
+  set partition [[$end getInst] getName]
+  set pin [get_pins $partition/clk]
+  set insertion [view_insertion [[[$end getInst] getMaster] getName]]
+  lassign [[$gate findITerm CLK] getAvgXY] found x y
+  set added 0
+  while 1 {
+    set arrival [expr {[get_property $pin arrival_max_rise] + $insertion}]
+    if {$arrival >= $mean - $::env(CLOCK_TRUNK_TOLERANCE) || $added >= 12} {
+      break
+    }
+    incr added
+    set name [string map {/ _} [$gate getName]]_delay_$added
+    insert_buffer -buffer_cell $delay_buffer -load_pins [get_pins [$gate getName]/CLK] \
+      -location [list [expr {double($x) / $microns}] [expr {double($y) / $microns}]] \
+      -buffer_name $name -net_name ${name}_net
+    estimate_parasitics -placement
+  }
+  puts [format "trunks: %s registers at %.1f ps (pin %.1f, view %.1f) after %d delay buffers" \
+    $partition $arrival [get_property $pin arrival_max_rise] $insertion $added]
+}
