@@ -45,6 +45,7 @@ top        top-13   detailed placement  -829.8    -365,674  +1.9       not read 
 top        top-14   detailed placement  -126.5    -11,086   +12.3      7,569 tiles   not run  n/a          496.8 x 310.5
 top        top-15   detailed placement  -663.6    -171,076  +6.8       1,487 tiles   not run  n/a          531.4 x 332.1
 top        top-16   detailed placement  -57.7     -57.7     +1.3       994 tiles     not run  n/a          531.4 x 332.1
+top        top-17   GDS, signoff        -75.1     -3,090    -22.8      0             0        n/a          531.4 x 332.1
 =========  =======  ==================  ========  ========  =========  ============  =======  ===========  =============
 
 Runs lane-1 to lane-3 and split-1 to split-3 come from the partition flow's

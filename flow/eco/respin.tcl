@@ -573,6 +573,40 @@ foreach step $steps {
 foreach gate_cell $lane_gates {
   reconnect [$gate_cell findITerm ENA] $enable
 }
+
+# Move the input port's reads of the gate enable
+# tready rises on a granted column once the gates' enable is high, so the
+# input port's gates that read lane_clock_enable take the new enable too.
+set_leaves [list [state_net $lane_enable_flop] [state_net $valid_flop]]
+set ready_pins {}
+foreach inst [$block getInsts] {
+  if {![string match u_input_port/* [plain [$inst getName]]] || [[$inst getMaster] findMTerm CLK] ne "NULL"} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL" || [$iterm getNet] eq $enable} {
+      continue
+    }
+    set value [truth [$iterm getNet]]
+    if {$value eq ""} {
+      continue
+    }
+    if {$value == $lane_enable} {
+      lappend ready_pins $iterm
+    } elseif {$value == ($mask & ~$lane_enable)} {
+      utl::error FLW 917 "respin: [$inst getName] reads lane_clock_enable inverted"
+    }
+  }
+}
+if {![llength $ready_pins]} {
+  utl::error FLW 918 "respin: no input port gate reads lane_clock_enable"
+}
+set ready_old {}
+foreach iterm $ready_pins {
+  puts "respin: [[$iterm getInst] getName]/[[$iterm getMTerm] getName] moves to the new gate enable"
+  lappend ready_old [$iterm getNet]
+  reconnect $iterm $enable
+}
 reconnect [$read_flop findITerm D] $read_d
 
 # Use the spare flop nearest the register file
@@ -815,6 +849,10 @@ switch -- $fault {
     $inst swapMaster [[ord::get_db] findMaster NAND2x1p5_ASAP7_75t_L]
     puts "respin: fault resized, [$inst getName] swapped to NAND2x1p5"
   }
+  ready {
+    reconnect [lindex $ready_pins 0] [lindex $ready_old 0]
+    puts "respin: fault ready, [[[lindex $ready_pins 0] getInst] getName] back on lane_clock_enable"
+  }
   m1 {
     set net [dict get $changed [$enable getName]]
     set wire [$net getWire]
@@ -849,6 +887,12 @@ foreach gate_cell $lane_gates {
   if {[truth [[$gate_cell findITerm ENA] getNet]] != ($lane_enable | $stream_valid)} {
     incr wrong
     puts "respin: FAIL [$gate_cell getName] ENA is not lane_clock_enable | valid_q"
+  }
+}
+foreach iterm $ready_pins {
+  if {[truth [$iterm getNet]] != ($lane_enable | $stream_valid)} {
+    incr wrong
+    puts "respin: FAIL [[$iterm getInst] getName]/[[$iterm getMTerm] getName] is not on lane_clock_enable | valid_q"
   }
 }
 set leaves [list [state_net $reset_flop] [state_net $pending_flop] [state_net $write_flop] [state_net $data_flop]]
