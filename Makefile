@@ -66,7 +66,7 @@ idle-power:
 eco-rtl:
 	bash eco/run_rtl.sh
 
-ECO_START ?= $(firstword $(wildcard $(foreach stage,6_final 5_route 4_cts 3_place,$(TOP_RESULTS)/$(stage).odb)))
+ECO_START ?= $(firstword $(wildcard $(foreach stage,7_eco 6_final 5_route 4_cts 3_place,$(TOP_RESULTS)/$(stage).odb)))
 respin:
 	@test -n "$(ECO_START)" || { echo "respin: the top has no database yet"; exit 1; }
 	ECO_START=$(ECO_START) ECO_OUT=build/eco ECO_FAULT=$(ECO_FAULT) \

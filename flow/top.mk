@@ -14,7 +14,7 @@ TOP_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 TOP_RESULTS = $(TOP_BUILD)/results/asap7/fft_engine/base
 
 .PHONY: fft_engine-views fft_engine-synth fft_engine-floorplan fft_engine-place \
-	fft_engine-cts fft_engine-final fft_engine-report fft_engine-ir fft_engine-check fft_engine-check-fails fft_engine-clean
+	fft_engine-cts fft_engine-final fft_engine-eco fft_engine-report fft_engine-ir fft_engine-check fft_engine-check-fails fft_engine-clean
 
 # Write the partitions' views from their placed or routed databases, one
 # corner a session. The typical view serves the IR and power analysis.
@@ -60,6 +60,12 @@ fft_engine-cts: $(PARTITION_VIEWS)/written
 
 fft_engine-final: $(PARTITION_VIEWS)/written
 	$(TOP_FLOW) finish
+
+# The ECO starts from the routed top and never runs the flow before it
+fft_engine-eco:
+	@test -f $(TOP_RESULTS)/6_final.odb || { echo "eco: fft_engine has no 6_final.odb, run make fft_engine-final first"; exit 1; }
+	$(TOP_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl RUN_LOG_NAME_STEM=7_eco
+	$(TOP_FLOW) -f $(CURDIR)/flow/common/eco_gds.mk eco-gds
 
 $(TOP_RESULTS)/3_place.odb:
 	$(MAKE) --no-print-directory -f flow/top.mk fft_engine-place

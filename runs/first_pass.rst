@@ -164,6 +164,19 @@ registers 52 ps from the mean arrival against 45 ps. LVS passed. DRC had
 not finished when the session ended.
 
 The scan shift simulation of the top with both partitions' final netlists
-(24 chains, 2,653 cycles, Icarus) had passed 2,500 cycles without a
-failure report and had not ended when the session ended, so the top's
-chains are traced by the floorplan check but not yet shifted.
+(24 chains, 2,653 cycles, Icarus) had not ended when the session ended. It
+was run again on the same netlists afterwards (``scan_shift.py --level
+fft_engine``, about 95 minutes on one thread) and passed every chain::
+
+  scan_shift: fft_engine: chain 20 passes, 258 bits out after 2396 cycles, not inverted
+  scan_shift: fft_engine: chain 23 passes, 2579 bits out after 75 cycles, inverted
+  scan_shift: fft_engine PASS
+
+The DRC deck was started on top-17's GDS as well and stopped after 89 of
+its 368 windows, because that top was being replaced. Those windows held
+non-stock markers of eight rules, V6.S.1-2-3 in the strip by far the most
+(24,907, from the M2 to M7 stacked cuts of the top's grid, now spaced at
+78 nm), then GCUT.AUX.1 (203), M4.W.5 (50), V1.M2.EN.2 (26), M2.A.1 (19),
+M1.A.1 (7), M3.W.1 and M3.A.1 (4 each). A DRC window of the placed next
+top, cut out around the GCUT.AUX.1 markers, showed none, so those come
+from a later stage (fill or routing) and are not yet explained.

@@ -103,6 +103,11 @@ export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
 export PRE_FINAL_REPORT_TCL = flow/fft_engine/final_pre.tcl
 
+# ECO on the routed stage, with the partitions' margins
+export ECO_SETUP_MARGIN = 10
+export ECO_HOLD_MARGIN = 12
+export ECO_SLVT_TARGET = 27.5
+
 # The top's GDS carries the partitions' routed layouts.
 export ADDITIONAL_GDS = build/fft_lane/results/asap7/fft_lane/base/6_final.gds \
     build/fft_split/results/asap7/fft_split/base/6_final.gds
