@@ -60,6 +60,11 @@ if {[llength $::spare_clocks]} {
     [expr {[llength $::spare_clocks] / 2}] [tcl::mathfunc::max {*}$spare_distances]]
 }
 
+# Hang the flops above the top's strip on risers
+if {[info exists ::env(CLOCK_RISERS_TCL)]} {
+  source $::env(CLOCK_RISERS_TCL)
+}
+
 # Read the constraints again with the tree built
 # Port delays then count from the mean arrival at the registers.
 # Placement held scan_en low, while the chains were still tied off.

@@ -29,3 +29,25 @@ foreach inst [[ord::get_db_block] getInsts] {
   }
 }
 puts "cts_pre: [expr {[llength $::bank_clocks] / 2}] bank and [expr {[llength $::spare_clocks] / 2}] spare flop clock pins set aside"
+
+# Take the flops above the top's strip off the clock
+# The builder's tree spans the whole die when a few flops stand high in the
+# channels, and its branch points then detour through them (east strip
+# registers came 170 ps late). Those flops get risers after the tree.
+set ::riser_clocks {}
+if {[info exists ::env(CLOCK_RISERS_ABOVE)]} {
+  set block [ord::get_db_block]
+  set floor [expr {$::env(CLOCK_RISERS_ABOVE) * [$block getDbUnitsPerMicron]}]
+  foreach inst [$block getInsts] {
+    set pin [$inst findITerm CLK]
+    if {$pin eq "NULL" || [$pin getNet] eq "NULL" || [[$pin getNet] getName] ne "clk"
+        || [[$inst getMaster] isBlock] || [string match ICG* [[$inst getMaster] getName]]} {
+      continue
+    }
+    if {[lindex [$inst getLocation] 1] > $floor} {
+      lappend ::riser_clocks [$inst getName] [[$pin getNet] getName]
+      $pin disconnect
+    }
+  }
+  puts "cts_pre: [expr {[llength $::riser_clocks] / 2}] flops above the strip set aside for risers"
+}

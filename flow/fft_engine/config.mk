@@ -82,6 +82,17 @@ export SCAN_FIRST_PORT = 20
 export SCAN_CHAIN_BANDS = rows
 export SPARE_FLOPS_ON_LEAVES = 0
 export SKIP_CTS_REPAIR_TIMING = 1
+# Build the register tree over the strip alone, and hang the flops in the
+# channels on risers of two BUFx16f steps fed one level above the nearest
+# leaf. A tree over the whole die put its branch points in the channels and
+# clocked the east strip up to 170 ps late, and its hold repair then stalled
+# at -38.8 ps with 3,700 buffers.
+export CLOCK_RISERS_ABOVE = 86
+export CLOCK_RISERS_TCL = flow/fft_engine/risers.tcl
+export CLOCK_RISER_PITCH = 125
+export CLOCK_RISER_BUFFER = BUFx16f_ASAP7_75t_L
+export CLOCK_RISER_LEVELS_UP = 1
+
 # Repeat each root gate's trunk every 100 um and delay the gate until its
 # partition's registers meet the top's mean arrival at SS.
 export CLOCK_TRUNKS_TCL = flow/fft_engine/trunks.tcl
