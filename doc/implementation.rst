@@ -24,6 +24,8 @@ target                     result
 ``make fft_lane-timing``   placed setup and hold, utilization and a picture
                            (``reports/.../3_place.png``)
 ``make fft_lane-early``    ``signoff run --early`` on the placed database
+``make fft_lane-eco``      repairs on the routed database (``7_eco.odb`` and
+                           its GDS), see ECO stage below
 ``make fft_lane-clean``    removes the partition's build folder contents
 =========================  ===================================================
 
@@ -218,7 +220,12 @@ port and splits each clock's flops by x into one band a chain with equal
 counts (``SCAN_CHAINS``: four on clk in a partition, three on clk and one
 on reg_clk at the top). Inside a band the chain runs up and down columns of
 about 8 um, with an even column count, so that it starts and ends at the
-south edge near the scan pins. SDFH has only QN, so every stage inverts. The
+south edge near the scan pins. At the top (``SCAN_CHAIN_BANDS = rows``) the
+bands are rows by y instead, and each chain runs out from the scan pins
+along the lower half of its row and back along the upper half, first to the
+west and then to the east, so that its last flop stands within about 75 um
+of scan_out (columns left the east chain's end 385 um away, and scan_out
+missed its budget). SDFH has only QN, so every stage inverts. The
 last flop drives its scan_out pin through a BUFx2 of its own. Spare flops
 stay out of the chains, and the synchronizers are not scan flops at all.
 
@@ -254,6 +261,55 @@ Routing
 Signals route on M2 to M6. Antennas are repaired after global routing and
 after detailed routing, five rounds each at most. The flow then fills the
 rows and writes the GDS with the banks as empty cells.
+
+ECO stage
+~~~~~~~~~
+
+The ECO stage closes what the routed database still misses without running
+the flow again. ``make fft_lane-eco`` runs ``flow/common/eco.tcl`` through
+the flow's ``run`` target on ``6_final.odb``, and then streams the GDS from
+the stage's DEF with ``flow/common/eco_gds.mk``, the way the flow streams
+``6_final.gds``. The DEF must stay in the results folder, because the
+KLayout technology file finds its LEFs relative to the DEF, and a DEF
+streamed from elsewhere loses its vias with only a warning. Sign-off and the
+project's scripts take the ECO stage ahead of the final one wherever it
+exists.
+
+The script times the routed database with its extracted parasitics at both
+corners and the flow's SDC, so its starting figures equal sign-off's. It
+then works in this order:
+
+==================  ==========================================================
+step                work
+==================  ==========================================================
+slew and load       ``repair_design`` with 10% slew and capacitance margin
+setup               ``repair_timing -setup`` to ``ECO_SETUP_MARGIN`` at SS
+SLVT share          SLVT cells swapped to LVT by setup slack, in batches,
+                    until the share is under ``ECO_SLVT_TARGET``
+hold                ``repair_timing -hold`` to ``ECO_HOLD_MARGIN`` at both
+                    corners
+legalization        only new and resized cells move, every other cell is
+                    locked
+routing             wires taken off each net whose pins changed or moved,
+                    incremental global route, detailed route, antenna repair
+output              fill, supplies, ``7_eco.odb``, ``.sdc``, ``.def``,
+                    ``.v`` and ``.spef``, then timing on the new extraction
+==================  ==========================================================
+
+The margins are 10 ps for setup and 12 ps for hold. Rerouting the changed
+nets moves their slack by a few ps, and flat timing over all levels reads
+hold inside a block 4 to 6 ps worse than the block alone. The SLVT target is
+27.5%, under the 28% limit, so that the hold buffers and the last repairs
+cannot cross it. A swapped cell keeps its wires, since the kit's Vt
+flavours of a cell differ only in their implant layers. The swap runs
+before hold repair because slower data paths need fewer hold buffers, and
+it leaves the clock tree's loads alone, because their input capacitance
+sets the tree's balance.
+
+Note that the detailed route of the stage reroutes the whole partition from
+the guides, however few nets changed, so it takes as long as the flow's own
+detailed route (about 30 minutes on 4 threads for the lane) and about
+19 GB. Run at most two partitions at once.
 
 Lane partition
 --------------
@@ -385,8 +441,8 @@ that the top's flow writes from the partitions' databases.
 Top flow
 ~~~~~~~~
 
-You run the top from the project root once the partitions are placed. The
-flow uses 3 threads. Runs go to ``build/fft_engine``.
+You run the top from the project root once the partitions are routed. The
+flow uses 6 threads (``TOP_THREADS``). Runs go to ``build/fft_engine``.
 
 ================================  =================================================
 target                            result
@@ -396,6 +452,12 @@ target                            result
                                   (``build/fft_engine/views``)
 ``make fft_engine-place``         synthesis, floorplan, grid, scan flops, pins and
                                   placement (``3_place.odb``)
+``make fft_engine-cts``           scan chains, clock tree, trunks and risers, and
+                                  repair (``4_cts.odb``)
+``make fft_engine-final``         routing, fill, the final report and the GDS with
+                                  the partitions' layouts merged
+                                  (``6_final.odb``, ``6_final.gds``)
+``make fft_engine-eco``           the routed-stage ECO (``7_eco.odb``, ``.gds``)
 ``make fft_engine-report``        placed timing by path group, a global-route
                                   congestion estimate and pictures
 ``make fft_engine-ir``            static IR drop on the placed top, alone and with
@@ -406,10 +468,10 @@ target                            result
 ``make fft_engine-clean``         removes the top's flow results
 ================================  =================================================
 
-``PARTITION_STAGE`` (default ``3_place``) selects the partition database the
+``PARTITION_STAGE`` (default ``6_final``) selects the partition database the
 views come from, and ``PARTITION_VIEWS`` points the flow at another set of
-views. The views from a placed partition have ideal clocks, so every timing
-figure below that rests on them is an estimate.
+views. Views from a placed partition have ideal clocks, so every timing
+figure that rests on them is an estimate.
 
 Settings by stage are in ``flow/fft_engine/config.mk``. The hook scripts are:
 
@@ -422,215 +484,43 @@ script                     flow hook                 work
 ``macros.tcl``             ``MACRO_PLACEMENT_TCL``   partition row and channels
 ``pdn.tcl``                ``PDN_TCL``               rails, M7 to M9 straps, partition vias
 ``pins.tcl``               ``PRE_IO_PLACEMENT_TCL``  stream, register and scan pin regions
-``regions.tcl``            ``PRE_GLOBAL_PLACE_TCL``  control cluster region
+``pre_place.tcl``          ``PRE_GLOBAL_PLACE_TCL``  control cluster region and spare cells
 ``release_regions.tcl``    ``PRE_DETAIL_PLACE_TCL``  removes the region before legalization
+``cts_pre.tcl`` (common)   ``PRE_CTS_TCL``           chains in rows, flops above the strip set
+                                                     aside
+``cts_post.tcl`` (common)  ``POST_CTS_TCL``          risers, trunks, constraints, repair
+``risers.tcl``             (from ``cts_post.tcl``)   clock risers in the channels
+``trunks.tcl``             (from ``cts_post.tcl``)   root gate trunks and their delay
+``final_pre.tcl``          ``PRE_FINAL_REPORT_TCL``  M8 and M9 resistance for the drop analysis
 ``views.tcl``              (``-views`` target)       partition views, one corner a session
 ``report_place.tcl``       (``-report`` target)      timing, congestion, pictures
 ``ir.tcl``                 (``-ir`` target)          static IR drop
 =========================  ========================  ==========================================
 
-Outline
-~~~~~~~
-
-The partitions stand west to east in data-flow order (u_lane0 to u_lane3,
-then u_split) against the north edge of the core, with their pins facing
-the strip along the south edge. ``outline.tcl`` sizes the die from the
-partitions' LEF:
-
-  row = sum of partition widths + 4 x channel
-
-  core width = row + 2 x end region
-
-  die width = core width + 2 x 1.08 um, rounded up to 0.432 um
-
-  die height = die width / 1.6, rounded up to 0.54 um
-
-  strip = die height - 2 x 1.08 um - partition height
-
-The channel is 10 um and each end region 16.5 um. If the strip came out
-below 80 um (``TOP_STRIP_MIN``), the height would be raised to give 80 um
-and the width would follow from the aspect ratio. With 245 um partitions
-the die is 531.4 x 332.1 um and the strip 83 um (record The top's strip).
-
-==================  ===================  ==================  ==================
-figure              planned (runs 1-3)   run 4               run 5
-==================  ===================  ==================  ==================
-lane                73.0 x 222.1 um      92.4 x 223.6 um     106.3 x 223.6 um
-split               55.1 x 222.1 um      62.2 x 223.6 um     78.2 x 223.6 um
-row                 387.1 um             472.0 um            543.3 um
-die                 422.4 x 263.7 um     507.2 x 317.0 um    578.4 x 361.8 um
-strip               39.2 um              91.3 um             136.1 um
-channels (placed)   9.98 to 10.03 um     9.98 to 10.03 um    9.98 to 10.03 um
-==================  ===================  ==================  ==================
-
-Runs 1 to 3 used stand-in views at the planned outline. Runs 4 and 5 used
-views of the partitions as they were placed at the time. From run 6 on, the
-partitions are 267.3 um high (lane 89.0 um and split 65.7 um wide), the row
-is 461.6 um, and the die is 496.8 x 310.5 um with a 41 um strip. Because the row
-sets the width and the aspect ratio sets the height, every micron that a
-lane grows adds about 2.5 um to the strip.
-
-The channels are not exactly 10 um because ``place_macro`` snaps each
-partition to the routing tracks.
-
-The strip must carry the crossbar's horizontal buses, because the
-partitions' abstracts block M1 to M6 and leave only M7 over them. The worst
-vertical cut, between lane 1 and lane 2, crosses the transposed points of
-the crossing stage (2 x 4 points of 62 bits, 496 wires), an input beat on
-its way east (248), an unload word on its way to the split (248) and about
-100 control wires, some 1,100 in all. A 39 um strip offers 817 M4 and 613
-M6 tracks, and the global router found 42 overflowing tiles there in run 2,
-so 40 um is the least strip that routes. With the placed partitions the
-aspect ratio gives far more (136 um in run 5), and the strip then holds
-the top's cells at low density.
-
-The end regions hold the stream ports' registers and buffers. Each stream
-has 259 pins on its edge within the strip's height.
-
-Pins
-~~~~
-
-``pins.tcl`` places the top's pins by region and in bus order, after global
-placement has found where their cells want to be.
-
-======================================  =====  ==========================================
-pins                                    edge   region
-======================================  =====  ==========================================
-s_axis_tdata[255:0], tvalid, tlast,     west   the strip's height
-tready
-m_axis_tdata[255:0], tvalid, tlast,     east   the strip's height
-tready
-clk, rst_n, reg_clk, reg_rst_n,         south  from lane 1's west edge, 0.2 um per pin,
-scan_en, reg_*, scan_in, scan_out                clk first
-======================================  =====  ==========================================
-
-The clock root is the clk pin and its input buffer, so keeping the south
-group at lane 1's west corner keeps the root beside the control cluster.
-
-Control cluster
-~~~~~~~~~~~~~~~
-
-The clock root, the root clock gates, the sequencer, the register block and
-the input port must lie within 150 um of each other, so that the respin's
-new paths stay short. ``regions.tcl`` puts the instances that match
-``CLUSTER_INSTANCES`` (gates, sequencer, register file, register port and
-reset synchronizers) into a region in the lower half of the strip at lane
-1's west edge, sized for their area at half the placement density. The
-input port is left out of the region (``CLUSTER_NEIGHBOURS``), because its
-three 248-bit registers must sit at the west edge next to their pins.
-
-Two things about the region are not obvious:
-
-* The global placer keeps every cell that is not a member out of a region.
-  A region that holds only the named flops of a flat netlist (run 1) left
-  their gates outside, piled against its edge, and the global router then
-  overflowed on 10,860 tiles. The top is therefore synthesized
-  hierarchically (``SYNTH_HIERARCHICAL = 1``, ``SYNTH_MINIMUM_KEEP_SIZE =
-  0``), so that every cell of a control module carries its module's name.
-* The legalizer treats a region as a fence against port and repair buffers
-  that land inside it (run 1 failed detailed placement on 245 cells), so the
-  region is removed before detailed placement. The legalizer may also move
-  a cell up to 60 um, because global placement can leave a cell over a
-  partition.
-
-The check measures the distance between the centres of the cluster's
-modules, the input port and the clk pin.
-
-Power grid
-~~~~~~~~~~
-
-``pdn.tcl`` builds one grid over the core and feeds the partitions through
-M7.
-
-=====  ===========  ==============================  ===========================
-layer  direction    width and pitch (each net)      role
-=====  ===========  ==============================  ===========================
-M1     horizontal   0.018 um on the rows            cell rails
-M2     horizontal   0.018 um on the rows            cell rails
-M7     vertical     0.544 um every 10.8 um          feeds the rails and the
-                                                    partitions' M6 pins
-M8     horizontal   1.6 um every 10 um              spreads the bump current
-M9     vertical     1.6 um every 10 um              carries the bumps
-=====  ===========  ==============================  ===========================
-
-The rails reach M7 through via stacks. The M6 to M7 cuts are spaced at
-0.078 um and the M8 to M9 cuts at 0.114 um, because the default arrays break
-the kit's via spacing rules. M8 and M9 have no resistance in the platform,
-so ``ir.tcl`` gives them the extraction rules' 8.4e-3 and 8.9e-3 ohm/um.
-
-Static IR drop
+Top clock tree
 ~~~~~~~~~~~~~~
 
-The 3% drop is shared as 2% at the top, from bump to partition pin, and 1%
-inside each partition, which is 14 mV for the top at the typical 0.7 V. The
-chip's bumps stand on a 40 um pitch for each of VDD and VSS, the two nets on
-one checkerboard offset by 20 um. Each bump is modelled as its 16 x 16 um
-pad footprint on the M9 straps of its net, with a source point every 2 um
-along each strap under the pad (126 VDD bumps as 2,268 points and 126 VSS
-bumps as 2,156 points on the run 5 die). Power is taken at the typical
-corner with the default activity (0.1 on inputs), on placed parasitics.
+The core clock enters below lane 1 and splits into two trees. The tree
+builder gives the five root gates a short tree of their own, and builds the
+register tree for the flops of the strip. Flops more than 86 um up the die,
+which stand in the channels and end regions (219 of them, most of them
+spares), are taken off the clock before the builder runs. Left on it, they
+stretched the tree over the whole die, its branch points landed in the
+channels, and the east strip's registers came up to 170 ps late.
 
-The top's limits give no power for the partitions, so the drop is given
-three ways. The partitions' cell power comes from their own typical
-reports on their placed databases with the same default activity, and the
-banks count 3 mW each.
+After the tree, each channel's flops hang on a riser of two BUFx16f steps,
+125 um apart. The first step stands at the channel's mouth and takes the
+net one level above the nearest leaf buffer. A flop takes the step nearest
+below it, so the highest spares arrive last.
 
-===============================================  =======  ===========  ===========
-load (run 5, placed top)                         power    VDD drop     VSS drop
-===============================================  =======  ===========  ===========
-top cells only                                   25 mW    6.4 mV       3.6 mV
-                                                          (0.92%)      (0.51%)
-top cells and 46 banks at 3 mW                   162 mW   6.4 mV       5.9 mV
-                                                          (0.92%)      (0.85%)
-top cells, banks and the partitions' cells       817 mW   35.4 mV      30.5 mV
-(124 mW a lane, 158 mW in the split)                      (5.1%)       (4.4%)
-===============================================  =======  ===========  ===========
-
-The first two are within the top's 2%. Their worst node is at the root clock
-gates in the control cluster, which switch at the clock rate. The third is
-not within it: with vectorless activity the partitions draw about 4 W/mm2,
-twice what the plan assumed for the banks alone, and the worst node is a
-partition's own supply pin (u_split, 35.4 mV). The partitions' power must
-come from the workload's activity before the grid is changed. If it stays,
-the M7 straps over the partitions can be doubled, because no top-level
-signal needs M7 there. Run 4, on a smaller die, gave 0.49% and 0.91% for
-the top alone and 5.3% with the partitions' cells.
-
-Constraints
-~~~~~~~~~~~
-
-``constraints/fft_engine_func.sdc`` and ``constraints/fft_engine_shift.sdc``
-set the periods and the mode, and both read ``constraints/fft_engine.sdc``.
-Times are in ps and loads in fF.
-
-=======  =========  ==========  ===========================================
-clock    func       shift       case analysis
-=======  =========  ==========  ===========================================
-clk      909 ps     10,000 ps   func: scan_en = 0
-reg_clk  4,000 ps   10,000 ps   shift: scan_en = 1, rst_n = reg_rst_n = 1
-=======  =========  ==========  ===========================================
-
-The clocks propagate through the root clock gates, so there are no
-generated clocks. Uncertainty is 30 ps for setup and 8 ps for hold, and
-every cell and net is derated by 5% early and late. Inputs are driven by
-BUFx4_ASAP7_75t_R and outputs see 10 fF. Port budgets count from the mean
-clock arrival of the port's clock (``at_mean_arrival``).
-
-=====================================  ===========  ===============  =========
-ports                                  clock        max in and out   min
-=====================================  ===========  ===============  =========
-s_axis_*                               clk          360 ps           0
-m_axis_*                               clk          410 ps           0
-reg_*                                  reg_clk      2,000 ps         0
-scan_in[22:0], scan_out[22:0]          clk          40% of period    0
-scan_in[23], scan_out[23]              reg_clk      40% of period    0
-=====================================  ===========  ===============  =========
-
-The paths between clk and reg_clk are bounded by one core period with
-``set_max_delay -ignore_clock_latency`` and have no hold check, because the
-handshake holds address, data and read data stable for two synchronizer
-cycles. rst_n and reg_rst_n get the same bound to their reset
-synchronizers in the functional mode.
+Each root gate (ICGx4) drives its partition's clock pin through BUFx12
+repeaters every 100 um, first along the strip and then up to the pin at the
+partition's south edge. Delay buffers (BUFx2, RVT) ahead of the gate's
+clock pin then move the partition's registers to the mean arrival at the
+top's own registers at SS. A partition's register arrival is taken as its
+clock pin's arrival plus the mean of the slow view's minimum and maximum
+clock tree path. The delay also gives the gate's enable, which comes from a
+register at the top's full latency, more of the cycle.
 
 Synthesis and scan
 ~~~~~~~~~~~~~~~~~~
