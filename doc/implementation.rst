@@ -282,34 +282,54 @@ then works in this order:
 ==================  ==========================================================
 step                work
 ==================  ==========================================================
-slew and load       ``repair_design`` with 10% slew and capacitance margin
-setup               ``repair_timing -setup`` to ``ECO_SETUP_MARGIN`` at SS
 SLVT share          SLVT cells swapped to LVT by setup slack, in batches,
                     until the share is under ``ECO_SLVT_TARGET``
+slew and load       ``repair_design`` with 10% slew and capacitance margin
+setup               ``repair_timing -setup`` to ``ECO_SETUP_MARGIN`` at SS
 hold                ``repair_timing -hold`` to ``ECO_HOLD_MARGIN`` at both
                     corners
 legalization        only new and resized cells move, every other cell is
                     locked
-routing             wires taken off each net whose pins changed or moved,
-                    incremental global route, detailed route, antenna repair
+routing             every signal wire taken off, incremental global route
+                    for the changed nets, detailed route from the guides,
+                    antenna repair
 output              fill, supplies, ``7_eco.odb``, ``.sdc``, ``.def``,
                     ``.v`` and ``.spef``, then timing on the new extraction
 ==================  ==========================================================
 
-The margins are 10 ps for setup and 12 ps for hold. Rerouting the changed
-nets moves their slack by a few ps, and flat timing over all levels reads
-hold inside a block 4 to 6 ps worse than the block alone. The SLVT target is
-27.5%, under the 28% limit, so that the hold buffers and the last repairs
-cannot cross it. A swapped cell keeps its wires, since the kit's Vt
-flavours of a cell differ only in their implant layers. The swap runs
-before hold repair because slower data paths need fewer hold buffers, and
-it leaves the clock tree's loads alone, because their input capacitance
-sets the tree's balance.
+=====================  =======  ==============================================
+setting                value    reason
+=====================  =======  ==============================================
+``ECO_SETUP_MARGIN``   10 ps    the new route moves slack by a few ps
+``ECO_HOLD_MARGIN``    12 ps    flat timing reads hold inside a block 4 to
+                                6 ps worse than the block alone
+``ECO_SWAP_MARGIN``    25 ps    the swap slows thousands of paths at once, and
+                                one of them moved by 14 ps from repair to
+                                route on the split
+``ECO_SLVT_TARGET``    27.5%    under the 28% limit, so that the later repairs
+                                cannot cross it
+=====================  =======  ==============================================
 
-Note that the detailed route of the stage reroutes the whole partition from
-the guides, however few nets changed, so it takes as long as the flow's own
-detailed route (about 30 minutes on 4 threads for the lane) and about
-19 GB. Run at most two partitions at once.
+The swap comes first because it needs exact timing. Every net still has its
+extracted parasitics then, and a swapped cell keeps its wires, since the
+kit's Vt flavours of a cell differ only in their implant layers. Timing read
+after swaps with the incremental global route open was wrong (the lane read
+-687.5 ps where the next repair read +10.2 ps). The swap leaves the clock
+tree's loads alone, because their input capacitance sets the tree's
+balance. The nets that the repairs create have no parasitics until they are
+routed (EST-0027), so their wires are missing from the timing that the
+repairs see, and the margins must cover them.
+
+The stage routes every signal net again from the guides that the database
+keeps. Routed around the old wires, the split's detailed route stopped twice
+with DRT-1231 (a pin without an access point) at a flop that the ECO never
+touched, and then kept 169 violations. A route from the guides takes no
+longer, because the router reworks the whole partition either way (25 to
+35 minutes on 4 threads, up to 19 GB). Run at most two partitions at once,
+and only where the machine has the memory for both. If DRT-1231 comes back,
+the script takes that pin's net off and routes again, and the route's output
+is kept in ``7_eco_route_N.log`` under the level's reports, since the Tcl
+error carries only the message number.
 
 Lane partition
 --------------
@@ -419,7 +439,8 @@ Open items
 
 * Both partitions are above the 28% SLVT limit at synthesis (31% and 43%).
   ``repair_timing -recover_power`` on the placed split moved only 1.5% of
-  the cells out of SLVT, so a swap by slack after routing is needed.
+  the cells out of SLVT, so the ECO stage swaps cells by slack on the
+  routed database (record ECO on the routed partitions).
 * Hold is not repaired before the clock tree. The placed databases show
   about -17 ps of hold at the fast corner with an ideal clock.
 * The scan inputs are tied low until the chains are stitched.
@@ -600,8 +621,9 @@ four_state.py          Icarus from an all-X start, both resets at their      ``-
                        minimum length, then no control output X or Z         ``tvalid-reset``
                        (RTL and gate netlists)
 respin_ready.py        the nets that stepping B connects to exist in the     ``--fault valid-register``,
-                       top's netlist (R4)                                    ``short-event``,
-                                                                             ``status-decode``
+                       top's netlist (R4), and tready reads the lane gates'  ``short-event``,
+                       enable (S7)                                           ``status-decode``,
+                                                                             ``ready-register``
 flat_timing.sh         every level's final netlist and parasitics in one     see its help
                        sta session a mode and corner, and the core domain's
                        skew against 100 ps

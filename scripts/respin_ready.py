@@ -21,7 +21,7 @@ LANES = 4
 # keeps the instance path of the hierarchical synthesis, joined by "/".
 REGISTER_SUFFIX = r"(?:\$_[A-Z0-9_]+_|_reg)"
 
-FAULTS = ("valid-register", "short-event", "status-decode")
+FAULTS = ("valid-register", "short-event", "status-decode", "ready-register")
 
 
 def log(message):
@@ -114,6 +114,18 @@ def check_gate_enables(design):
     return check
 
 
+def check_ready_enable(design):
+    check = Check("tready on the lane gates' enable")
+    ready = design.register("u_input_port", "s_axis_tready")
+    enable = design.register("u_sequencer", "lane_clock_enable")
+    if check.need(ready is not None, "no flop u_input_port/s_axis_tready") and enable is not None:
+        cone = design.cone(ready, "D")
+        check.need(design.path(enable) in cone,
+                   "%s does not read lane_clock_enable, so the new gate enable cannot reach it" % design.path(ready))
+        check.details.append("%s reads %s (%d registers in its cone)" % (design.path(ready), design.path(enable), len(cone)))
+    return check
+
+
 def check_short_event(design):
     check = Check("early-end condition net")
     matches = sorted({net for name, net in design.net_aliases.items()
@@ -190,7 +202,8 @@ def apply_fault(fault, netlist, work):
             raise ValueError("the netlist has no column_short_event to remove")
         log("fault short-event: column_short_event renamed in %d places" % count)
     else:
-        name = {"valid-register": r"(^|/)valid_q", "status-decode": r"(^|/)column_done"}[fault]
+        name = {"valid-register": r"(^|/)valid_q", "status-decode": r"(^|/)column_done",
+                "ready-register": r"(^|/)s_axis_tready"}[fault]
         pattern = re.compile(name + REGISTER_SUFFIX + "$")
         for start, end, cell_type, instance in statement_spans(text):
             if pattern.search(plain_name(instance)) and gate_netlist.SEQUENTIAL.match(base_cell(cell_type)):
@@ -243,8 +256,8 @@ def main():
     design = Design(flat, connectivity)
 
     # Check each connection point of stepping B
-    checks = [check(design) for check in (check_valid_register, check_gate_enables, check_short_event,
-                                          check_status_decode, check_read_path)]
+    checks = [check(design) for check in (check_valid_register, check_gate_enables, check_ready_enable,
+                                          check_short_event, check_status_decode, check_read_path)]
     for check in checks:
         status = "FAIL" if check.problems else "PASS"
         log("%-34s %s" % (check.name, status))
