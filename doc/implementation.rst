@@ -273,7 +273,8 @@ the stage's DEF with ``flow/common/eco_gds.mk``, the way the flow streams
 KLayout technology file finds its LEFs relative to the DEF, and a DEF
 streamed from elsewhere loses its vias with only a warning. Sign-off and the
 project's scripts take the ECO stage ahead of the final one wherever it
-exists.
+exists. The stage removes its own earlier outputs when it starts, so a run
+that stops leaves no ``7_eco`` files behind to be mistaken for a result.
 
 The script times the routed database with its extracted parasitics at both
 corners and the flow's SDC, so its starting figures equal sign-off's. It
@@ -303,7 +304,7 @@ setting                value    reason
 ``ECO_SETUP_MARGIN``   10 ps    the new route moves slack by a few ps
 ``ECO_HOLD_MARGIN``    12 ps    flat timing reads hold inside a block 4 to
                                 6 ps worse than the block alone
-``ECO_SWAP_MARGIN``    25 ps    the swap slows thousands of paths at once, and
+``ECO_SWAP_MARGIN``    20 ps    the swap slows thousands of paths at once, and
                                 one of them moved by 14 ps from repair to
                                 route on the split
 ``ECO_SLVT_TARGET``    27.5%    under the 28% limit, so that the later repairs
@@ -312,13 +313,21 @@ setting                value    reason
 
 The swap comes first because it needs exact timing. Every net still has its
 extracted parasitics then, and a swapped cell keeps its wires, since the
-kit's Vt flavours of a cell differ only in their implant layers. Timing read
-after swaps with the incremental global route open was wrong (the lane read
--687.5 ps where the next repair read +10.2 ps). The swap leaves the clock
-tree's loads alone, because their input capacitance sets the tree's
-balance. The nets that the repairs create have no parasitics until they are
-routed (EST-0027), so their wires are missing from the timing that the
-repairs see, and the margins must cover them.
+kit's Vt flavours of a cell differ only in their implant layers. A batch
+takes the SLVT cells with the most setup slack, and the cells of the batch
+whose slack then falls under the swap margin go back to SLVT in halves,
+least slack first, because cells on one path share its loss. Putting back
+every late cell at once stalled the split at 28.2%. The delays are computed
+afresh (``sta::delays_invalid``) after each set of swaps, because the
+incremental update read up to -687.5 ps after a batch that the next full
+update read at +10.2 ps. The swap leaves the clock tree's loads alone,
+because their input capacitance sets the tree's balance, and it counts only
+the cells that ``slvt_share.py`` counts, since fill cells come in every
+flavour too.
+
+The nets that the repairs create have no parasitics until they are routed
+(EST-0027), so their wires are missing from the timing that the repairs
+see, and the margins must cover them.
 
 The stage routes every signal net again from the guides that the database
 keeps. Routed around the old wires, the split's detailed route stopped twice

@@ -20,7 +20,7 @@ partition_flow = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 partition_results = build/$(1)/results/asap7/$(1)/base
 
 define partition_targets
-.PHONY: $(1)-synth $(1)-floorplan $(1)-place $(1)-cts $(1)-route $(1)-final $(1)-timing $(1)-early $(1)-clean
+.PHONY: $(1)-synth $(1)-floorplan $(1)-place $(1)-cts $(1)-route $(1)-final $(1)-eco $(1)-timing $(1)-early $(1)-clean
 
 $(1)-synth:
 	$$(call partition_flow,$(1)) synth
@@ -39,6 +39,12 @@ $(1)-route:
 
 $(1)-final:
 	$$(call partition_flow,$(1)) finish gds
+
+# The ECO starts from the routed database and never runs the flow before it
+$(1)-eco:
+	@test -f $(call partition_results,$(1))/6_final.odb || { echo "eco: $(1) has no 6_final.odb, run make $(1)-final first"; exit 1; }
+	$$(call partition_flow,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl RUN_LOG_NAME_STEM=7_eco
+	$$(call partition_flow,$(1)) -f $(CURDIR)/flow/common/eco_gds.mk eco-gds
 
 $(1)-timing: $(1)-place
 	QT_QPA_PLATFORM=offscreen $$(call partition_flow,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/common/report_place.tcl RUN_LOG_NAME_STEM=3_timing

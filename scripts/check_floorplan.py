@@ -13,7 +13,7 @@ import sys
 
 ROOT = pathlib.Path(__file__).resolve().parent.parent
 LEVELS = ("fft_engine", "fft_lane", "fft_split")
-STAGES = ("6_final", "5_route", "5_2_route", "4_cts", "4_1_cts", "3_place")
+STAGES = ("7_eco", "6_final", "5_route", "5_2_route", "4_cts", "4_1_cts", "3_place")
 PARTS = ("cells", "rows", "flops", "wires")
 
 PARTITION_UTILIZATION_PCT = 54.0

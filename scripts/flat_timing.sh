@@ -45,7 +45,7 @@ if [[ $from_databases -eq 1 ]]; then
   for level in $levels; do
     results=build/$level/results/asap7/$level/base
     database=""
-    for stage in 6_final 5_route 4_cts 3_place; do
+    for stage in 7_eco 6_final 5_route 4_cts 3_place; do
       if [[ -f $results/$stage.odb ]]; then
         database=$results/$stage.odb
         break
@@ -68,11 +68,12 @@ if [[ $from_databases -eq 1 ]]; then
     fi
     echo "flat_timing: $level netlist from $database"
 
-    # Keep the parasitics beside the netlist only where the database is final
+    # Keep the parasitics beside the netlist only where the database is routed
     rm -f "$netlist_dir/$level.spef"
-    if [[ $database == */6_final.odb && -f $results/6_final.spef ]]; then
-      ln -s "$(realpath "$results/6_final.spef")" "$netlist_dir/$level.spef"
-      echo "flat_timing: $level parasitics from $results/6_final.spef"
+    spef=${database%.odb}.spef
+    if [[ ($database == */7_eco.odb || $database == */6_final.odb) && -f $spef ]]; then
+      ln -s "$(realpath "$spef")" "$netlist_dir/$level.spef"
+      echo "flat_timing: $level parasitics from $spef"
     fi
   done
 fi
@@ -80,17 +81,21 @@ fi
 # Name each level's netlist and parasitics
 for level in $levels; do
   results=build/$level/results/asap7/$level/base
+  final=6_final
+  if [[ -f $results/7_eco.v ]]; then
+    final=7_eco
+  fi
   if [[ -n $netlist_dir ]]; then
     export "FLAT_NETLIST_$level=$netlist_dir/$level.v"
   else
-    export "FLAT_NETLIST_$level=$results/6_final.v"
+    export "FLAT_NETLIST_$level=$results/$final.v"
   fi
   if [[ -n $spef_dir ]]; then
     export "FLAT_SPEF_$level=$spef_dir/$level.spef"
   elif [[ -n $netlist_dir ]]; then
     export "FLAT_SPEF_$level=$netlist_dir/$level.spef"
   else
-    export "FLAT_SPEF_$level=$results/6_final.spef"
+    export "FLAT_SPEF_$level=$results/$final.spef"
   fi
 done
 export FLOW_HOME=${FLOW_HOME:-/opt/orfs/flow}

@@ -330,11 +330,11 @@ def gate_sources(netlists, work):
 
 
 def default_netlists():
-    """Each level's newest netlist: final if it exists, else synthesized."""
+    """Each level's newest netlist: the ECO stage or final if one exists, else synthesized."""
     found = []
     for level in ("fft_engine", "fft_lane", "fft_split"):
         results = os.path.join(ROOT, "build", level, "results", "asap7", level, "base")
-        for stage in ("6_final.v", "1_2_yosys.v"):
+        for stage in ("7_eco.v", "6_final.v", "1_2_yosys.v"):
             path = os.path.join(results, stage)
             if os.path.exists(path):
                 found.append(path)

@@ -15,6 +15,7 @@ FLOW_HOME = Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow"))
 LIBRARY_DIR = FLOW_HOME / "platforms/asap7/lib/NLDM"
 LIBRARY_GROUPS = {"AO": "211120", "INVBUF": "220122", "OA": "211120", "SEQ": "220123", "SIMPLE": "211120"}
 PERIOD_NS = 0.909
+ROUTED_STAGES = ["7_eco", "6_final"]
 INPUTS = ["clk", "rst_n", "reg_clk", "reg_rst_n", "s_axis_tdata", "s_axis_tvalid", "s_axis_tlast", "m_axis_tready",
           "reg_req", "reg_write", "reg_addr", "reg_wdata", "scan_en", "scan_in"]
 OUTPUTS = ["s_axis_tready", "m_axis_tdata", "m_axis_tvalid", "m_axis_tlast", "reg_ack", "reg_rdata"]
@@ -53,12 +54,17 @@ def newer(target, sources):
     return all(source.stat().st_mtime < stamp for source in sources)
 
 
+def routed_stage(results):
+    """The newest routed stage of a level, the ECO stage ahead of final."""
+    return next((stage for stage in ROUTED_STAGES if (results / f"{stage}.v").exists()), ROUTED_STAGES[-1])
+
+
 def parse_arguments():
     parser = argparse.ArgumentParser(description="Idle standard-cell power against full load")
-    parser.add_argument("--netlists", type=Path, help="folder of LEVEL.v netlists instead of each level's 6_final.v")
+    parser.add_argument("--netlists", type=Path, help="folder of LEVEL.v netlists instead of each level's routed netlist")
     parser.add_argument("--from-databases", action="store_true",
                         help="write the netlists into --netlists from each level's newest database")
-    parser.add_argument("--parasitics", type=Path, help="folder of LEVEL.spef files instead of each level's 6_final.spef")
+    parser.add_argument("--parasitics", type=Path, help="folder of LEVEL.spef files instead of each level's routed parasitics")
     parser.add_argument("--no-parasitics", action="store_true", help="take pin loads only")
     parser.add_argument("--out", type=Path, default=ROOT / "build/idle_power")
     parser.add_argument("--limit", type=float, default=15.0, help="idle power as a percentage of full load")
@@ -72,13 +78,14 @@ def find_inputs(arguments):
     parasitics = {}
     for level in LEVELS:
         results = ROOT / f"build/{level}/results/asap7/{level}/base"
-        netlists[level] = (arguments.netlists / f"{level}.v") if arguments.netlists else results / "6_final.v"
+        stage = routed_stage(results)
+        netlists[level] = (arguments.netlists / f"{level}.v") if arguments.netlists else results / f"{stage}.v"
         if arguments.no_parasitics:
             continue
         if arguments.parasitics:
             parasitics[level] = arguments.parasitics / f"{level}.spef"
         elif not arguments.netlists:
-            parasitics[level] = results / "6_final.spef"
+            parasitics[level] = results / f"{stage}.spef"
         elif (arguments.netlists / f"{level}.spef").exists():
             parasitics[level] = arguments.netlists / f"{level}.spef"
     return netlists, parasitics
@@ -88,7 +95,7 @@ def write_netlists(arguments, netlists):
     arguments.netlists.mkdir(parents=True, exist_ok=True)
     for level in LEVELS:
         results = ROOT / f"build/{level}/results/asap7/{level}/base"
-        databases = [results / f"{stage}.odb" for stage in ("6_final", "5_route", "4_cts", "3_place")]
+        databases = [results / f"{stage}.odb" for stage in ROUTED_STAGES + ["5_route", "4_cts", "3_place"]]
         database = next((path for path in databases if path.exists()), None)
         if database is None:
             fail(f"no database for {level} in {results}")
@@ -106,9 +113,10 @@ def write_netlists(arguments, netlists):
         # Keep the parasitics beside the netlist only where the database is final
         spef = arguments.netlists / f"{level}.spef"
         spef.unlink(missing_ok=True)
-        if database.name == "6_final.odb" and (results / "6_final.spef").exists():
-            spef.symlink_to((results / "6_final.spef").resolve())
-            say(f"{level} parasitics from {results / '6_final.spef'}")
+        routed_spef = database.with_suffix(".spef")
+        if database.stem in ROUTED_STAGES and routed_spef.exists():
+            spef.symlink_to(routed_spef.resolve())
+            say(f"{level} parasitics from {routed_spef}")
 
 
 def typical_libraries():

@@ -16,7 +16,7 @@ from gate_netlist import BUFFER, INVERTER, base_cell  # noqa: E402
 ROOT = gate_netlist.ROOT
 LEVELS = ("fft_lane", "fft_split", "fft_engine")
 PARTITIONS = ("fft_lane", "fft_split")
-STAGES = ("6_final", "5_3_fillcell", "5_2_route", "5_1_grt", "4_1_cts")
+STAGES = ("7_eco", "6_final", "5_3_fillcell", "5_2_route", "5_1_grt", "4_1_cts")
 SHIFT_HALF_PERIOD_NS = 5
 TIMEOUT_S = 3 * 3600
 

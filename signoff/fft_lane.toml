@@ -4,8 +4,8 @@ patience = 3
 
 [files]
 synth = "build/fft_lane/results/asap7/fft_lane/base/1_2_yosys.v"
-odb = "build/fft_lane/results/asap7/fft_lane/base/6_final.odb"
-gds = "build/fft_lane/results/asap7/fft_lane/base/6_final.gds"
+odb = "build/fft_lane/results/asap7/fft_lane/base/7_eco.odb"
+gds = "build/fft_lane/results/asap7/fft_lane/base/7_eco.gds"
 
 [[mode]]
 name = "func"
