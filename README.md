@@ -19,11 +19,12 @@ ECO stage, after which the split's sign-off checks of timing, slew, clocks,
 routing, DRC and LVS pass. The lane's ECO passed the same checks in an
 earlier version of the script, and its rerun with the final script had not
 ended at this commit. The top (run top-19) routed with no router violation
-and passes crossings, structure, equivalence and grid. It misses setup
-(-82 ps), hold at FF (-12 ps), slew, the flat skew target and its cell
-count, and its DRC and ECO have not been run on it. Every miss stands in
-signoff/pending. RTL freeze has not been declared, because the respin on the
-routed top had not finished at this commit.
+and passes crossings, structure, equivalence, grid, routing, LVS, gate-level
+simulation and IR. It misses setup (-82 ps), hold at FF (-12 ps), data and
+clock slew, the flat skew target and its cell count, and its DRC and ECO
+have not been run on it. Every miss stands in signoff/pending. RTL freeze
+has not been declared, because the respin on the routed top had not
+finished its detailed route at this commit.
 
 ## Targets and results
 
@@ -45,8 +46,8 @@ through the banks are estimates.
 | top shape | 1.6:1, channels at most 12 um | 531.4 x 332.1 um (1.600:1), channels 9.98 to 10.03 um, control cluster 125 um | floorplan check |
 | pin sides | input west, output east, register port and clocks south | every port on its edge | floorplan check |
 | routing layers | partitions M1-M6, top M1-M7 | signal wires within M2-M6 and M2-M7, none on M1 at the top | floorplan check on the routed layouts |
-| static IR drop | 3% (2% top, 1% partition) | lane 0.36%, split 0.29%, top 1.43% VDD and 1.66% VSS without the partitions' load (first pass; with it, 4.04% on an earlier die, open) | signoff ir |
-| skew | within 100 ps over the core domain, 50 ps in a partition | lane 51 ps (first pass), split 29 ps; flat 189.3 ps at SS and 156.7 ps at FF (open) | signoff clocks, flat_timing.sh |
+| static IR drop | 3% (2% top, 1% partition) | lane 0.36%, split 0.29% (first pass), top 1.43% VDD and 1.66% VSS without the partitions' load (top-19; with it, 4.04% on an earlier die, open) | signoff ir |
+| skew | within 100 ps over the core domain, 50 ps in a partition | lane 51 ps (first pass), split 29 ps; top port skew within its limit; flat 189.3 ps at SS and 156.7 ps at FF (open); clock slew at the channel risers 224 ps at TT against 60 ps (open) | signoff clocks, flat_timing.sh |
 | idle power | at most 15% of full load | not measured on a routed top | idle_power.py |
 | spare cells | 2% of cell area, 30 um coverage | lane 2.37%, 22.1 um; split 2.52%, 21.6 um; top 3.13%, 27.4 um (first pass) | spare_coverage.py |
 | DRC and LVS | clean | lane and split pass after ECO; top 0 router violations, its DRC deck not run on top-19 | signoff drc, lvs; router |
