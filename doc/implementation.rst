@@ -487,7 +487,8 @@ target                            result
 ``make fft_engine-final``         routing, fill, the final report and the GDS with
                                   the partitions' layouts merged
                                   (``6_final.odb``, ``6_final.gds``)
-``make fft_engine-eco``           the routed-stage ECO (``7_eco.odb``, ``.gds``)
+``make fft_engine-eco``           the routed-stage ECO (``7_eco.odb``, ``.gds``),
+                                  not yet run on the top
 ``make fft_engine-report``        placed timing by path group, a global-route
                                   congestion estimate and pictures
 ``make fft_engine-ir``            static IR drop on the placed top, alone and with
