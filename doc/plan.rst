@@ -513,3 +513,12 @@ cleared by writing 1. Stepping A already holds what this connects to: the
 column_short_event net, STATUS with its own write-1-to-clear bit
 (column_done), and a read path for bit 3, which COLUMNS_IN and COLUMNS_OUT
 use.
+
+RTL freeze
+~~~~~~~~~~
+
+Stepping A's RTL is frozen at commit 178c044. The respin script mapped both
+stepping B changes onto spare cells of the routed top (run top-19) in
+top-level metal alone, with no cell added, moved or resized, the clock
+network unchanged and no changed wire on M1. A later RTL change needs a
+reason from a report, a review or a failing test, recorded with the change.

@@ -140,5 +140,30 @@ The lanes, balanced within 18 ps by the trunk script at placement, arrive
 up to 48 ps apart once routed, so the trunk delay must be set again on the
 routed database. The riser steps must be balanced rather than chained.
 
+Respin of the routed top
+------------------------
+
+The respin script (``flow/eco/respin.tcl``, run as ``make respin`` but on 8
+threads) took top-19's ``6_final.odb`` to stepping B. From its log::
+
+  respin: u_input_port/_6770_/A moves to the new gate enable
+  respin: spare_0_7_sdfh_1 joins the chain of scan_in[20] after u_register_file/access_index\[0\]$_DFFE_PP_ (5.7 um), ahead of u_register_file/read_data\[16\]$_SDFFE_PN0P_/SI
+  respin: 27 nets changed, 15 of them had wires
+  respin: detailed route done, 23 other nets rerouted, 0 violations left
+  respin: 12 spares, farthest join 113.0 um
+  respin: PASS lane gate enables, column_short next state and STATUS read as the patch gives them
+  respin: PASS no cell added, removed, moved or resized (279463 cells)
+  respin: PASS clock network unchanged (893 nets)
+  respin: PASS no changed net on M1 (50 nets with wires, 193 V1 vias onto pins)
+  u_lane_gate3/u_cell/ENA (ICGx4_ASAP7_75t_R)  916.4 1051.8 -135.4 (VIOLATED)
+
+The router's pass over the whole top took 17 minutes on 8 threads (172
+violations after it, 0 after three more). A first attempt on 3 threads was
+stopped after 20 minutes at 20% of that pass. Both changes reach stepping
+A's nets in top-level metal alone, so RTL freeze is declared at commit
+178c044. The new gate enable misses setup at SS by 135 ps, because the
+spares that form it stand far from valid_q and the gates; stepping B is
+not signed off.
+
 Not run on top-19 at this commit: signoff's DRC, the scan shift simulation
 (about 95 minutes), the routed ECO, the IR run with the partitions' load.

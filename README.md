@@ -22,9 +22,14 @@ ended at this commit. The top (run top-19) routed with no router violation
 and passes crossings, structure, equivalence, grid, routing, LVS, gate-level
 simulation and IR. It misses setup (-82 ps), hold at FF (-12 ps), data and
 clock slew, the flat skew target and its cell count, and its DRC and ECO
-have not been run on it. Every miss stands in signoff/pending. RTL freeze
-has not been declared, because the respin on the routed top had not
-finished its detailed route at this commit.
+have not been run on it. Every miss stands in signoff/pending.
+
+**RTL freeze** is declared at commit 178c044 (doc/plan.rst, RTL freeze).
+The respin script took stepping A's routed top (top-19) to stepping B in
+top-level metal alone: 12 spares, no cell added, moved or resized, the clock
+network unchanged, no changed wire on M1, and a detailed route with no
+violation. Stepping B's new lane gate enable misses setup at SS by 135 ps
+(open).
 
 ## Targets and results
 
