@@ -165,5 +165,23 @@ A's nets in top-level metal alone, so RTL freeze is declared at commit
 spares that form it stand far from valid_q and the gates; stepping B is
 not signed off.
 
+Other checks on top-19
+----------------------
+
+``idle_power.py`` on the routed levels (top-19 with the split's ECO stage
+and the lane's first pass)::
+
+  idle_power: busy_mw=185.73 idle_mw=22.43 ratio_pct=12.08 limit_pct=15 parasitics=3_of_3_levels result=PASS
+
+Its first run stopped because the netlist simulation had no model of the
+ICGx4 root gates; the cell models now cover ICGx1 to ICGx5. The spare check
+passes (3.28% of the standard-cell area, every row point within 27.4 um of
+a spare flop). The floorplan check passes 13 of 14 items and fails the
+control cluster (263 um across, at most 150 um): its pattern u_split_gate*
+also takes the trunk repeaters and delay buffers, which trunks.tcl names
+after the gates and places along the strip. The SLVT share of the top is
+20.3%.
+
 Not run on top-19 at this commit: signoff's DRC, the scan shift simulation
-(about 95 minutes), the routed ECO, the IR run with the partitions' load.
+(about 95 minutes), the four-state reset simulation, the routed ECO, and
+the IR run with the partitions' load.

@@ -48,13 +48,13 @@ through the banks are estimates.
 | scan shift at 100 MHz | timed | shift mode setup met on every level; every chain of the lane, the split and the first-pass top shifts in simulation | signoff slack (shift), scan_shift.py |
 | SLVT share | at most 28% a level | lane 26.8%, split 27.3% (after ECO), top 20.3% | slvt_share.py, the ECO's report |
 | partition utilization | 54% | 47.2% and 47.1% routed (first pass) | check_floorplan.py |
-| top shape | 1.6:1, channels at most 12 um | 531.4 x 332.1 um (1.600:1), channels 9.98 to 10.03 um, control cluster 125 um | floorplan check |
+| top shape | 1.6:1, channels at most 12 um | 531.4 x 332.1 um (1.600:1), channels 9.98 to 10.03 um; the control cluster check fails on top-19 (263 um), because the trunk repeaters carry the root gates' names | floorplan check |
 | pin sides | input west, output east, register port and clocks south | every port on its edge | floorplan check |
 | routing layers | partitions M1-M6, top M1-M7 | signal wires within M2-M6 and M2-M7, none on M1 at the top | floorplan check on the routed layouts |
 | static IR drop | 3% (2% top, 1% partition) | lane 0.36%, split 0.29% (first pass), top 1.43% VDD and 1.66% VSS without the partitions' load (top-19; with it, 4.04% on an earlier die, open) | signoff ir |
 | skew | within 100 ps over the core domain, 50 ps in a partition | lane 51 ps (first pass), split 29 ps; top port skew within its limit; flat 189.3 ps at SS and 156.7 ps at FF (open); clock slew at the channel risers 224 ps at TT against 60 ps (open) | signoff clocks, flat_timing.sh |
-| idle power | at most 15% of full load | not measured on a routed top | idle_power.py |
-| spare cells | 2% of cell area, 30 um coverage | lane 2.37%, 22.1 um; split 2.52%, 21.6 um; top 3.13%, 27.4 um (first pass) | spare_coverage.py |
+| idle power | at most 15% of full load | 12.08% (idle 22.43 mW, busy 185.73 mW, standard cells, routed top-19) | idle_power.py |
+| spare cells | 2% of cell area, 30 um coverage | lane 2.37%, 22.1 um; split 2.52%, 21.6 um (first pass); top 3.28%, 27.4 um (top-19) | spare_coverage.py |
 | DRC and LVS | clean | lane and split pass after ECO; top 0 router violations, its DRC deck not run on top-19 | signoff drc, lvs; router |
 | bench, coverage, mutants | all runs pass; 90% lines and branches | every bench run; 100% lines and branches; mutants pass | signoff on every level |
 | cells (estimates) | top 11,000, lane 24,000, split 20,000 | top 35,023 routed, buffers and ties aside; lane 55,548, split 45,165 at synthesis | signoff size |
