@@ -312,7 +312,7 @@ setting                value    reason
 =====================  =======  ==============================================
 
 The swap comes first because it needs exact timing. Every net still has its
-extracted parasitics then, and a swapped cell keeps its wires, since the
+extracted parasitics then, and a swapped cell need not move, since the
 kit's Vt flavours of a cell differ only in their implant layers. A batch
 takes the SLVT cells with the most setup slack, and the cells of the batch
 whose slack then falls under the swap margin go back to SLVT in halves,
@@ -333,8 +333,11 @@ The stage routes every signal net again from the guides that the database
 keeps. Routed around the old wires, the split's detailed route stopped twice
 with DRT-1231 (a pin without an access point) at a flop that the ECO never
 touched, and then kept 169 violations. A route from the guides takes no
-longer, because the router reworks the whole partition either way (25 to
-35 minutes on 4 threads, up to 19 GB). Run at most two partitions at once,
+longer, because the router reworks the whole partition either way (about
+30 minutes for the lane and 10 for the split on 4 threads, up to 19 GB).
+The new route moves hold too: on the lane it took 3.2 ps of the 12 ps hold
+margin at a bank's write data, so the lane keeps 8.8 ps at FF (record ECO on
+the routed partitions). Run at most two partitions at once,
 and only where the machine has the memory for both. If DRT-1231 comes back,
 the script takes that pin's net off and routes again, and the route's output
 is kept in ``7_eco_route_N.log`` under the level's reports, since the Tcl

@@ -46,14 +46,15 @@ top        top-14   detailed placement  -126.5    -11,086   +12.3      7,569 til
 top        top-15   detailed placement  -663.6    -171,076  +6.8       1,487 tiles   not run  n/a          531.4 x 332.1
 top        top-16   detailed placement  -57.7     -57.7     +1.3       994 tiles     not run  n/a          531.4 x 332.1
 top        top-17   GDS, signoff        -75.1     -3,090    -22.8      0             0        n/a          531.4 x 332.1
-fft_lane   lane-8   routed ECO          +8.6      0         +10.4      n/a           0        n/a          96.3 x 247.3
-fft_split  split-8  routed ECO          +5.5      0         +11.5      n/a           0        n/a          70.8 x 247.3
+fft_lane   lane-8   routed ECO          +3.4      0         +8.8       n/a           0        47.5%        96.3 x 247.3
+fft_split  split-8  routed ECO          +5.5      0         +11.5      n/a           0        47.2%        70.8 x 247.3
 top        top-18   detailed routing    stopped   n/a       -38.8      0             n/a      n/a          531.4 x 332.1
 top        top-19   GDS, signoff        -82.0     -7,314    -12.4      0             0        n/a          531.4 x 332.1
 =========  =======  ==================  ========  ========  =========  ============  =======  ===========  =============
 
-Rows lane-8 and split-8 are the ECO stage's own report (lane run 2 and
-split run 7 of the ECO script); top-18's hold is the tree stage's estimate.
+Rows lane-8 and split-8 are sign-off's figures on the ECO stage (lane run 7
+and split run 7 of the ECO script as committed); top-18's hold is the tree
+stage's estimate.
 Runs lane-1 to lane-3 and split-1 to split-3 come from the partition flow's
 development, top-1 to top-5 from the top flow's. Runs top-1 to top-3 used
 stand-in views of the planned outline. The figures of lane-1 and lane-2 were

@@ -86,13 +86,12 @@ Partition ECO
 
 The partitions' routed databases go through ``flow/common/eco.tcl``
 (``make fft_lane-eco``, ``fft_split-eco``, stage ``7_eco``), recorded in
-``eco.rst``. The lane's run 2 read setup SS +8.6 ps, hold FF +10.4 ps, no
-slew miss and 26.8% SLVT, and the split's run 7 setup SS +5.5 ps, hold FF
-+11.5 ps and 27.3% SLVT, both with no DRC marker. Both partitions' detailed
-routes were stopped by the machine's memory limit more than once while the
-top routed beside them (the top's router peaked at 36 GB). The lane's ECO
-output of run 2 was removed when the final script's rerun started, so the
-lane's figures come from a database that the next run replaces. Only one
+``eco.rst``. With the script as committed, sign-off reads the lane at
+setup SS +3.4 ps, hold FF +8.8 ps (under the 10 ps that flat timing needs
+inside a block), no slew miss and 26.8% SLVT, and the split at +5.5 ps,
++11.5 ps and 27.3%, both with DRC and LVS passing. Both partitions'
+detailed routes were stopped by the machine's memory limit more than once
+while the top routed beside them (the top's router peaked at 36 GB). Only one
 detailed route of the top, or two of the partitions, fit in memory at a
 time.
 

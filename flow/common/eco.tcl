@@ -86,9 +86,9 @@ proc report_state {label} {
 report_state start
 
 # Footprint of a master
-# A master swapped for one of the same footprint keeps every pin where it
-# was, so its nets keep their wires. The kit's Vt flavours of a cell differ
-# only in their implant layers.
+# A cell that takes a master of the same footprint keeps every pin where it
+# was, so it need not move. The kit's Vt flavours of a cell differ only in
+# their implant layers.
 proc footprint {master} {
   global footprints
   if {![info exists footprints($master)]} {
@@ -310,7 +310,7 @@ append_env_var route_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
 
 # Retry a route that stops on a pin without access
 # The router can stop with DRT-1231 on a net that the ECO never touched.
-# Taking that net's wire off as well lets it reach the pin again.
+# Routing again with that net's wire off lets it reach the pin.
 proc route {arguments} {
   global reports
   set block [ord::get_db_block]

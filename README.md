@@ -15,10 +15,10 @@ with 46 SRAM banks in all.
 The design is **not signed off**. Every level has been taken through scan
 stitching, clock trees and routing to GDS (run records First full pass and
 Second pass). The partitions' routed databases then go through a scripted
-ECO stage, after which the split's sign-off checks of timing, slew, clocks,
-routing, DRC and LVS pass. The lane's ECO passed the same checks in an
-earlier version of the script, and its rerun with the final script had not
-ended at this commit. The top (run top-19) routed with no router violation
+ECO stage, after which both partitions pass sign-off's checks of timing,
+slew, clocks, routing, DRC and LVS and the 28% SLVT share. The lane keeps
+8.8 ps of hold at FF, under the 10 ps that flat timing needs inside a block,
+and its skew stays at 51.5 ps against 50 ps. The top (run top-19) routed with no router violation
 and passes crossings, structure, equivalence, grid, routing, LVS, gate-level
 simulation and IR. It misses setup (-82 ps), hold at FF (-12 ps), data and
 clock slew, the flat skew target and its cell count, and its DRC and ECO
@@ -34,7 +34,7 @@ violation. Stepping B's new lane gate enable misses setup at SS by 135 ps
 ## Targets and results
 
 Figures are from the runs named in runs/README.rst: the partitions' ECO
-runs (lane run 2, split run 7, on lane-7 and split-7 from the RTL at commit
+runs lane-8 and split-8 (on lane-7 and split-7 from the RTL at commit
 87c588f) and top-19 (RTL at 178c044, flow at 21dd6fb, routed, without an
 ECO). Bank timing rests on the kit's typical-only bank view, so paths
 through the banks are estimates.
@@ -43,16 +43,16 @@ through the banks are estimates.
 |---|---|---|---|
 | column interval | at most 4,608 cycles | 4,608 | signoff bench, test=workload |
 | head of column | stepping A first beat at E + 3 on an idle engine, stepping B at E + 2 | 3 cycles, and 2 in stepping B | bench test=head, make eco-rtl |
-| core clock at SS | 0.909 ns, no negative slack | lane +8.6 ps, split +5.5 ps (after ECO); top -82.0 ps (310 endpoints, crossbar to pair bus); flat over all levels -118.0 ps | signoff slack; flat_timing.sh on top-19 |
-| hold at FF | no negative slack | lane +10.4 ps, split +11.5 ps; top -12.4 ps (201 endpoints at the lanes' ports); flat -21.4 ps | signoff slack; flat_timing.sh |
+| core clock at SS | 0.909 ns, no negative slack | lane +3.4 ps, split +5.5 ps (after ECO); top -82.0 ps (310 endpoints, crossbar to pair bus); flat over all levels -118.0 ps | signoff slack; flat_timing.sh on top-19 |
+| hold at FF | no negative slack | lane +8.8 ps, split +11.5 ps (after ECO); top -12.4 ps (201 endpoints at the lanes' ports); flat -21.4 ps | signoff slack; flat_timing.sh |
 | scan shift at 100 MHz | timed | shift mode setup met on every level; every chain of the lane, the split and the first-pass top shifts in simulation | signoff slack (shift), scan_shift.py |
-| SLVT share | at most 28% a level | lane 26.8%, split 27.3% (after ECO), top 20.3% | slvt_share.py, the ECO's report |
+| SLVT share | at most 28% a level | lane 26.8%, split 27.3% (after ECO), top 20.3% | slvt_share.py |
 | partition utilization | 54% | 47.2% and 47.1% routed (first pass) | check_floorplan.py |
 | top shape | 1.6:1, channels at most 12 um | 531.4 x 332.1 um (1.600:1), channels 9.98 to 10.03 um; the control cluster check fails on top-19 (263 um), because the trunk repeaters carry the root gates' names | floorplan check |
 | pin sides | input west, output east, register port and clocks south | every port on its edge | floorplan check |
 | routing layers | partitions M1-M6, top M1-M7 | signal wires within M2-M6 and M2-M7, none on M1 at the top | floorplan check on the routed layouts |
 | static IR drop | 3% (2% top, 1% partition) | lane 0.36%, split 0.29% (first pass), top 1.43% VDD and 1.66% VSS without the partitions' load (top-19; with it, 4.04% on an earlier die, open) | signoff ir |
-| skew | within 100 ps over the core domain, 50 ps in a partition | lane 51 ps (first pass), split 29 ps; top port skew within its limit; flat 189.3 ps at SS and 156.7 ps at FF (open); clock slew at the channel risers 224 ps at TT against 60 ps (open) | signoff clocks, flat_timing.sh |
+| skew | within 100 ps over the core domain, 50 ps in a partition | lane 51.5 ps, split 30.0 ps (after ECO); top port skew within its limit; flat 189.3 ps at SS and 156.7 ps at FF (open); clock slew at the channel risers 224 ps at TT against 60 ps (open) | signoff clocks, flat_timing.sh |
 | idle power | at most 15% of full load | 12.08% (idle 22.43 mW, busy 185.73 mW, standard cells, routed top-19) | idle_power.py |
 | spare cells | 2% of cell area, 30 um coverage | lane 2.37%, 22.1 um; split 2.52%, 21.6 um (first pass); top 3.28%, 27.4 um (top-19) | spare_coverage.py |
 | DRC and LVS | clean | lane and split pass after ECO; top 0 router violations, its DRC deck not run on top-19 | signoff drc, lvs; router |
