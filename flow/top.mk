@@ -9,7 +9,7 @@ PARTITION_VIEWS ?= $(TOP_BUILD)/views
 
 TOP_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=flow/fft_engine/config.mk WORK_HOME=$(TOP_BUILD) \
-	PARTITION_VIEWS=$(PARTITION_VIEWS) NUM_CORES=$(TOP_THREADS) \
+	PARTITION_VIEWS=$(PARTITION_VIEWS) PARTITION_STAGE=$(PARTITION_STAGE) NUM_CORES=$(TOP_THREADS) \
 	DONT_USE_CELLS="$(TOP_DONT_USE)"
 TOP_RESULTS = $(TOP_BUILD)/results/asap7/fft_engine/base
 
@@ -18,7 +18,7 @@ TOP_RESULTS = $(TOP_BUILD)/results/asap7/fft_engine/base
 
 # Write the partitions' views from their placed or routed databases, one
 # corner a session. The typical view serves the IR and power analysis.
-PARTITION_STAGE ?= 6_final
+PARTITION_STAGE ?= 7_eco
 partition_view = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=flow/$(1)/config.mk WORK_HOME=$(TOP_BUILD)/views_work/$(1) \
 	NUM_CORES=1 CORNERS=$(2) TYPICAL_LIB_FILES='$$(TC_NLDM_LIB_FILES) $$(ADDITIONAL_LIBS)' \
@@ -61,10 +61,19 @@ fft_engine-cts: $(PARTITION_VIEWS)/written
 fft_engine-final: $(PARTITION_VIEWS)/written
 	$(TOP_FLOW) finish
 
-# The ECO starts from the routed top and never runs the flow before it
+# The ECO starts from the routed top and never runs the flow before it. Its
+# first round repairs on the routed parasitics and estimates the new wires;
+# the second repairs what the first round's routing left, on that round's
+# own extraction (run top-20 routed at -117 ps after a +9.7 ps estimate);
+# the third puts taps on the channel risers and repairs again.
 fft_engine-eco:
 	@test -f $(TOP_RESULTS)/6_final.odb || { echo "eco: fft_engine has no 6_final.odb, run make fft_engine-final first"; exit 1; }
-	$(TOP_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl RUN_LOG_NAME_STEM=7_eco
+	$(TOP_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl RUN_LOG_NAME_STEM=7_eco_1 \
+		ECO_INPUT=6_final ECO_OUTPUT=7_eco_1
+	$(TOP_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl RUN_LOG_NAME_STEM=7_eco_2 \
+		ECO_INPUT=7_eco_1 ECO_OUTPUT=7_eco_2
+	$(TOP_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl RUN_LOG_NAME_STEM=7_eco \
+		ECO_INPUT=7_eco_2 ECO_OUTPUT=7_eco ECO_CLOCK_TCL=$(CURDIR)/flow/fft_engine/eco_risers.tcl
 	$(TOP_FLOW) -f $(CURDIR)/flow/common/eco_gds.mk eco-gds
 
 $(TOP_RESULTS)/3_place.odb:

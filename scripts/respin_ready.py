@@ -12,7 +12,7 @@ from gate_netlist import base_cell, plain_name  # noqa: E402
 
 ROOT = gate_netlist.ROOT
 RESULTS = os.path.join(ROOT, "build", "fft_engine", "results", "asap7", "fft_engine", "base")
-STAGES = ("6_final.v", "1_2_yosys.v")
+STAGES = ("7_eco.v", "6_final.v", "1_2_yosys.v")
 PARTITIONS = ("fft_lane", "fft_split")
 LANES = 4
 
@@ -220,7 +220,7 @@ def apply_fault(fault, netlist, work):
 
 def main():
     parser = argparse.ArgumentParser(description="Check that stepping A holds every net that stepping B connects to.")
-    parser.add_argument("--netlist", help="the top's netlist (default 6_final.v, else 1_2_yosys.v)")
+    parser.add_argument("--netlist", help="the top's netlist (default 7_eco.v, else 6_final.v, else 1_2_yosys.v)")
     parser.add_argument("--fault", choices=FAULTS, help="remove one of the nets or flops in a copy first")
     parser.add_argument("--work", help="output folder (default build/h3/respin)")
     args = parser.parse_args()

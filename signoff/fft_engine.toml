@@ -4,8 +4,8 @@ patience = 6
 
 [files]
 synth = "build/fft_engine/results/asap7/fft_engine/base/1_2_yosys.v"
-odb = "build/fft_engine/results/asap7/fft_engine/base/6_final.odb"
-gds = "build/fft_engine/results/asap7/fft_engine/base/6_final.gds"
+odb = "build/fft_engine/results/asap7/fft_engine/base/7_eco.odb"
+gds = "build/fft_engine/results/asap7/fft_engine/base/7_eco.gds"
 
 [[mode]]
 name = "func"
@@ -34,13 +34,13 @@ reason = "scan chains are stitched after placement"
 [[macro]]
 name = "fft_lane"
 lef = "build/fft_engine/views/fft_lane.lef"
-gds = "build/fft_lane/results/asap7/fft_lane/base/6_final.gds"
+gds = "build/fft_lane/results/asap7/fft_lane/base/7_eco.gds"
 lib = { typical = "build/fft_engine/views/fft_lane_typical.lib", slow = "build/fft_engine/views/fft_lane_slow.lib", fast = "build/fft_engine/views/fft_lane_fast.lib" }
 
 [[macro]]
 name = "fft_split"
 lef = "build/fft_engine/views/fft_split.lef"
-gds = "build/fft_split/results/asap7/fft_split/base/6_final.gds"
+gds = "build/fft_split/results/asap7/fft_split/base/7_eco.gds"
 lib = { typical = "build/fft_engine/views/fft_split_typical.lib", slow = "build/fft_engine/views/fft_split_slow.lib", fast = "build/fft_engine/views/fft_split_fast.lib" }
 
 # Scan ports: the locked limits give them no budget. They run at 40% of the

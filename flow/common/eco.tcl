@@ -6,14 +6,24 @@ source $::env(SCRIPTS_DIR)/read_liberty.tcl
 set results $::env(RESULTS_DIR)
 set reports $::env(REPORTS_DIR)
 file mkdir $reports
-foreach extension {odb sdc def v spef gds} {
-  file delete $results/7_eco.$extension
+
+# Stages read and written
+# A round reads ECO_INPUT (the routed 6_final unless named) and writes
+# ECO_OUTPUT (7_eco unless named), so that a second round can start from the
+# first one's routed and extracted result.
+set input [expr {[info exists ::env(ECO_INPUT)] ? $::env(ECO_INPUT) : "6_final"}]
+set output [expr {[info exists ::env(ECO_OUTPUT)] ? $::env(ECO_OUTPUT) : "7_eco"}]
+if {$input eq $output} {
+  utl::error FLW 953 "eco: the round would overwrite its input $input"
 }
-read_db $results/6_final.odb
+foreach extension {odb sdc def v spef gds} {
+  file delete $results/$output.$extension
+}
+read_db $results/$input.odb
 set block [ord::get_db_block]
 set design [$block getName]
 set started [clock seconds]
-puts "eco: $design from $results/6_final.odb"
+puts "eco: $design from $results/$input.odb to $output"
 
 # Margins
 set setup_margin $::env(ECO_SETUP_MARGIN)
@@ -24,7 +34,7 @@ set slvt_target $::env(ECO_SLVT_TARGET)
 # Read the extracted parasitics of the final stage
 # The kit has one set of extraction rules, so both corners read the same file.
 foreach corner $::env(CORNERS) {
-  read_spef -corner $corner $results/6_final.spef
+  read_spef -corner $corner $results/$input.spef
 }
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC_FILE)
@@ -239,6 +249,12 @@ foreach net [$block getNets] {
 source $::env(FASTROUTE_TCL)
 global_route -start_incremental -allow_congestion
 
+# Change the clock network where a level asks for it
+if {[info exists ::env(ECO_CLOCK_TCL)] && $::env(ECO_CLOCK_TCL) ne ""} {
+  source $::env(ECO_CLOCK_TCL)
+  report_state clock
+}
+
 # Repair slew and capacitance
 repair_design -slew_margin 10 -cap_margin 10 -verbose
 report_state design
@@ -275,31 +291,46 @@ check_placement -verbose
 # A net changed where a pin joined or left it, or where a cell on it moved or
 # took another footprint.
 set changed 0
+set changed_nets {}
 foreach net [$block getNets] {
   set name [$net getName]
   if {![$net isSpecial] && (![dict exists $nets_before $name] || [dict get $nets_before $name] ne [net_signature $net])} {
     incr changed
+    lappend changed_nets $net
   }
 }
 puts "eco: [llength [$block getInsts]] cells against [dict size $cells_before] before,\
  [llength $locked] kept in place, $changed nets changed"
 
-# Take the wires off every signal net
+# Take the wires off the signal nets
 # Routed around the old wires, the split stopped twice with DRT-1231 at a
 # flop that the ECO never touched and kept 169 violations. From the guides,
 # which the database keeps for every net, the flow's own route finished
-# clean, and it takes the router no longer.
-foreach net [$block getNets] {
+# clean, and it takes a partition's router no longer. ECO_REROUTE = changed
+# keeps the wires of every net that the ECO left alone, the clock tree's
+# among them, so that the routed tree keeps the arrivals that were timed.
+set reroute [expr {[info exists ::env(ECO_REROUTE)] ? $::env(ECO_REROUTE) : "all"}]
+if {$reroute eq "all"} {
+  set rerouted [$block getNets]
+} elseif {$reroute eq "changed"} {
+  set rerouted $changed_nets
+} else {
+  utl::error FLW 952 "eco: ECO_REROUTE is $reroute, not all or changed"
+}
+set destroyed 0
+foreach net $rerouted {
   if {![$net isSpecial] && [$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
+    incr destroyed
   }
 }
+puts "eco: wires taken off $destroyed nets ($reroute)"
 
 # Route the changed nets globally
 global_route -end_incremental -allow_congestion
 
 # Route in detail with the flow's settings
-set route_args [list -output_drc $reports/7_eco_drc.rpt -verbose 1]
+set route_args [list -output_drc $reports/${output}_drc.rpt -verbose 1]
 append_env_var route_args OR_SEED -or_seed 1
 append_env_var route_args OR_K -or_k 1
 append_env_var route_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
@@ -312,10 +343,10 @@ append_env_var route_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
 # The router can stop with DRT-1231 on a net that the ECO never touched.
 # Routing again with that net's wire off lets it reach the pin.
 proc route {arguments} {
-  global reports
+  global reports output
   set block [ord::get_db_block]
   for {set attempt 1} {$attempt <= 3} {incr attempt} {
-    set log $reports/7_eco_route_$attempt.log
+    set log $reports/${output}_route_$attempt.log
     if {![catch {tee -file $log [list detailed_route {*}$arguments]} message]} {
       return
     }
@@ -352,7 +383,7 @@ while {[check_antennas] && $antenna_rounds < $::env(MAX_REPAIR_ANTENNAS_ITER_DRT
   route $route_args
   incr antenna_rounds
 }
-set antenna_nets [check_antennas -report_file $reports/7_eco_antennas.log]
+set antenna_nets [check_antennas -report_file $reports/${output}_antennas.log]
 if {![design_is_routed]} {
   utl::error FLW 951 "eco: the design has unrouted nets"
 }
@@ -363,26 +394,26 @@ check_placement
 global_connect
 
 # Write the stage
-write_db $results/7_eco.odb
-write_sdc -no_timestamp $results/7_eco.sdc
+write_db $results/$output.odb
+write_sdc -no_timestamp $results/$output.sdc
 source $::env(SCRIPTS_DIR)/deleteRoutingObstructions.tcl
 deleteRoutingObstructions
-write_def $results/7_eco.def
-write_verilog $results/7_eco.v -remove_cells [find_physical_only_masters]
+write_def $results/$output.def
+write_verilog $results/$output.v -remove_cells [find_physical_only_masters]
 
 # Extract and time the routed stage
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $results/7_eco.spef
+write_spef $results/$output.spef
 file delete $design.totCap
 foreach corner $::env(CORNERS) {
-  read_spef -corner $corner $results/7_eco.spef
+  read_spef -corner $corner $results/$output.spef
 }
 report_state routed
 
 set violations 0
-if {[file exists $reports/7_eco_drc.rpt]} {
-  set handle [open $reports/7_eco_drc.rpt]
+if {[file exists $reports/${output}_drc.rpt]} {
+  set handle [open $reports/${output}_drc.rpt]
   set violations [regexp -all {violation type} [read $handle]]
   close $handle
 }

@@ -118,7 +118,16 @@ export PRE_FINAL_REPORT_TCL = flow/fft_engine/final_pre.tcl
 export ECO_SETUP_MARGIN = 10
 export ECO_HOLD_MARGIN = 12
 export ECO_SLVT_TARGET = 27.5
+export ECO_SWAP_MARGIN = 20
+export ECO_REROUTE = changed
+# Taps of up to six flops within 30 um on each riser step (the ECO's last
+# round)
+export ECO_RISER_TAP_BUFFER = BUFx4_ASAP7_75t_L
+export ECO_RISER_TAP_FLOPS = 6
+export ECO_RISER_TAP_SPAN = 30
 
-# The top's GDS carries the partitions' routed layouts.
-export ADDITIONAL_GDS = build/fft_lane/results/asap7/fft_lane/base/6_final.gds \
-    build/fft_split/results/asap7/fft_split/base/6_final.gds
+# The top's GDS carries the partitions' routed layouts, from the stage that
+# wrote their views.
+export PARTITION_STAGE ?= 7_eco
+export ADDITIONAL_GDS = build/fft_lane/results/asap7/fft_lane/base/$(PARTITION_STAGE).gds \
+    build/fft_split/results/asap7/fft_split/base/$(PARTITION_STAGE).gds

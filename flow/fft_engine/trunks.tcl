@@ -18,6 +18,12 @@ if {[llength $gates] != 5} {
   utl::error FLW 881 "trunks: [llength $gates] root gates found, 5 expected"
 }
 
+# Trunk buffers are named apart from their gate's module, so that the
+# control cluster's cells (the gates among them) keep their own names.
+proc trunk_stem {gate} {
+  regsub {^u_} [lindex [split [$gate getName] /] 0] {}
+}
+
 proc partition_pin {net} {
   foreach iterm [$net getITerms] {
     if {[[[$iterm getInst] getMaster] isBlock]} {
@@ -88,7 +94,7 @@ foreach gate $gates {
       set x $pin_x
       set y [expr {$gate_y + ($pin_y > $gate_y ? 1 : -1) * ($along - $run_x)}]
     }
-    set name [string map {/ _} [$gate getName]]_trunk_$k
+    set name clk_trunk_[trunk_stem $gate]_$k
     set buffer [insert_buffer -buffer_cell $trunk_buffer -load_pins $load \
       -location [list [expr {double($x) / $microns}] [expr {double($y) / $microns}]] \
       -buffer_name $name -net_name ${name}_net]
@@ -155,7 +161,7 @@ foreach gate $gates {
   foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock]} {
       set clock [$inst findITerm clk]
-      if {[string match "[string map {/ _} [$gate getName]]_trunk_*" [[driver_of [$clock getNet]] getName]]} {
+      if {[string match "clk_trunk_[trunk_stem $gate]_*" [[driver_of [$clock getNet]] getName]]} {
         set end $clock
       }
     }
@@ -174,7 +180,7 @@ foreach gate $gates {
       break
     }
     incr added
-    set name [string map {/ _} [$gate getName]]_delay_$added
+    set name clk_delay_[trunk_stem $gate]_$added
     insert_buffer -buffer_cell $delay_buffer -load_pins [get_pins [$gate getName]/CLK] \
       -location [list [expr {double($x) / $microns}] [expr {double($y) / $microns}]] \
       -buffer_name $name -net_name ${name}_net
