@@ -65,15 +65,19 @@ fft_engine-final: $(PARTITION_VIEWS)/written
 # first round repairs on the routed parasitics and estimates the new wires;
 # the second repairs what the first round's routing left, on that round's
 # own extraction (run top-20 routed at -117 ps after a +9.7 ps estimate);
-# the third puts taps on the channel risers and repairs again.
+# the third puts taps on the channel risers and repairs again; the fourth
+# delays the clocks of the output buffer's registers that m_axis_tready
+# reaches late (run top-23) and repairs again.
 fft_engine-eco:
 	@test -f $(TOP_RESULTS)/6_final.odb || { echo "eco: fft_engine has no 6_final.odb, run make fft_engine-final first"; exit 1; }
 	$(TOP_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl RUN_LOG_NAME_STEM=7_eco_1 \
 		ECO_INPUT=6_final ECO_OUTPUT=7_eco_1
 	$(TOP_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl RUN_LOG_NAME_STEM=7_eco_2 \
 		ECO_INPUT=7_eco_1 ECO_OUTPUT=7_eco_2
+	$(TOP_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl RUN_LOG_NAME_STEM=7_eco_3 \
+		ECO_INPUT=7_eco_2 ECO_OUTPUT=7_eco_3 ECO_CLOCK_TCL=$(CURDIR)/flow/fft_engine/eco_risers.tcl
 	$(TOP_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl RUN_LOG_NAME_STEM=7_eco \
-		ECO_INPUT=7_eco_2 ECO_OUTPUT=7_eco ECO_CLOCK_TCL=$(CURDIR)/flow/fft_engine/eco_risers.tcl
+		ECO_INPUT=7_eco_3 ECO_OUTPUT=7_eco ECO_CLOCK_TCL=$(CURDIR)/flow/fft_engine/eco_ports.tcl
 	$(TOP_FLOW) -f $(CURDIR)/flow/common/eco_gds.mk eco-gds
 
 $(TOP_RESULTS)/3_place.odb:
