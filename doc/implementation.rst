@@ -330,7 +330,9 @@ The nets that the repairs create have no parasitics until they are routed
 see, and the margins must cover them.
 
 The stage routes every signal net again from the guides that the database
-keeps. Routed around the old wires, the split's detailed route stopped twice
+keeps, unless ``ECO_REROUTE = changed``, which the top sets: then only the
+nets that the repairs changed lose their wires, so that the routed clock
+tree keeps the arrivals that were timed. Routed around the old wires, the split's detailed route stopped twice
 with DRT-1231 (a pin without an access point) at a flop that the ECO never
 touched, and then kept 169 violations. A route from the guides takes no
 longer, because the router reworks the whole partition either way (about
@@ -342,6 +344,34 @@ and only where the machine has the memory for both. If DRT-1231 comes back,
 the script takes that pin's net off and routes again, and the route's output
 is kept in ``7_eco_route_N.log`` under the level's reports, since the Tcl
 error carries only the message number.
+
+Rounds of the top's ECO
+^^^^^^^^^^^^^^^^^^^^^^^
+
+``make fft_engine-eco`` runs the script four times, each round reading the
+last one's routed and extracted stage (``ECO_INPUT``, ``ECO_OUTPUT``):
+
+=====  ===========  ==========================================================
+round  stage        work
+=====  ===========  ==========================================================
+1      ``7_eco_1``  repairs on the routed parasitics of ``6_final``; its new
+                    wires are estimated, and its setup repair, +9.7 ps on the
+                    estimate, routed at -117 ps (run top-20)
+2      ``7_eco_2``  repairs on round 1's own extraction (-30.4 ps, top-22)
+3      ``7_eco_3``  ``eco_risers.tcl``: a BUFx4 tap for every cluster of up
+                    to six flops within 30 um on each riser step, against
+                    their 225 ps of clock slew at TT; then the repairs
+                    (top-23)
+4      ``7_eco``    ``eco_ports.tcl``: one BUFx2 ahead of the clock pin of an
+                    output buffer data register for every 15 ps that it
+                    lacks of a 10 ps setup margin, at most two, since
+                    m_axis_tready reaches them late and they were clocked
+                    ahead of the mean arrival; then the repairs (top-24)
+=====  ===========  ==========================================================
+
+A round's clock step (``ECO_CLOCK_TCL``) runs after the incremental global
+route has started, so that the global router routes the nets that it
+changes.
 
 Lane partition
 --------------
@@ -490,8 +520,8 @@ target                            result
 ``make fft_engine-final``         routing, fill, the final report and the GDS with
                                   the partitions' layouts merged
                                   (``6_final.odb``, ``6_final.gds``)
-``make fft_engine-eco``           the routed-stage ECO (``7_eco.odb``, ``.gds``),
-                                  not yet run on the top
+``make fft_engine-eco``           the routed-stage ECO in four rounds
+                                  (``7_eco.odb``, ``.gds``)
 ``make fft_engine-report``        placed timing by path group, a global-route
                                   congestion estimate and pictures
 ``make fft_engine-ir``            static IR drop on the placed top, alone and with
@@ -545,7 +575,8 @@ channels, and the east strip's registers came up to 170 ps late.
 After the tree, each channel's flops hang on a riser of two BUFx16f steps,
 125 um apart. The first step stands at the channel's mouth and takes the
 net one level above the nearest leaf buffer. A flop takes the step nearest
-below it, so the highest spares arrive last.
+below it, so the highest spares arrive last. The ECO's third round puts
+taps on the steps (Rounds of the top's ECO).
 
 Each root gate (ICGx4) drives its partition's clock pin through BUFx12
 repeaters every 100 um, first along the strip and then up to the pin at the

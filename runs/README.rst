@@ -50,11 +50,19 @@ fft_lane   lane-8   routed ECO          +3.4      0         +8.8       n/a      
 fft_split  split-8  routed ECO          +5.5      0         +11.5      n/a           0        47.2%        70.8 x 247.3
 top        top-18   detailed routing    stopped   n/a       -38.8      0             n/a      n/a          531.4 x 332.1
 top        top-19   GDS, signoff        -82.0     -7,314    -12.4      0             0        n/a          531.4 x 332.1
+top        top-20   routed ECO          -117.0    -15,440   +7.6       n/a           0        n/a          531.4 x 332.1
+top        top-21   clock tree          -24.9     n/a       +10.0      n/a           not run  n/a          531.4 x 332.1
+top        top-22   routed ECO          -30.4     -1,518    +12.0      n/a           0        n/a          531.4 x 332.1
+top        top-23   ECO, signoff        -27.7     -875      +10.9      n/a           0        n/a          531.4 x 332.1
+top        top-24   ECO, signoff        +9.8      0         +9.7       n/a           0        n/a          531.4 x 332.1
 =========  =======  ==================  ========  ========  =========  ============  =======  ===========  =============
 
 Rows lane-8 and split-8 are sign-off's figures on the ECO stage (lane run 7
-and split run 7 of the ECO script as committed); top-18's hold is the tree
-stage's estimate.
+and split run 7 of the ECO script as committed); top-18's and top-21's
+figures are the tree stage's estimates, top-22's the ECO round's own
+extraction in OpenROAD, and top-20's, top-23's and top-24's sign-off's.
+DRC in the rows of the top's ECO runs is the router's count; the kit's
+deck, run by sign-off on top-23 and top-24, is in the third pass record.
 Runs lane-1 to lane-3 and split-1 to split-3 come from the partition flow's
 development, top-1 to top-5 from the top flow's. Runs top-1 to top-3 used
 stand-in views of the planned outline. The figures of lane-1 and lane-2 were
@@ -80,3 +88,6 @@ Records
 * ``second_pass.rst``: lane-8, split-8, top-18 and top-19, the head of
   column, the top's trunks, strip tree and risers, the row chains and the
   routed ECO stage.
+* ``third_pass.rst``: top-20 to top-24, the top's four ECO rounds, the
+  spine riser trial, sign-off of every level with ``--record``, and the
+  DRC windows.
