@@ -204,8 +204,9 @@ On top-24::
 Flat setup at SS misses by 44.6 ps on the crossbar's pair bus into the
 split's input registers and on m_axis_tready into the output buffer;
 sign-off, which times the partitions through their views, passes both.
-The idle power check on top-24 did not finish in this pass; the figure
-below is top-23's, and top-24 adds 462 buffers to its 61,055 cells.
+The idle power check on top-24 (3 threads)::
+
+  idle_power: busy_mw=186.45 idle_mw=22.90 ratio_pct=12.28 limit_pct=15 parasitics=3_of_3_levels result=PASS
 
 On top-23:
 

@@ -62,7 +62,7 @@ typical-only bank view, so paths through the banks are estimates.
 | routing layers | partitions M1-M6, top M1-M7 | signal wires within M2-M6 and M2-M7, none on M1 at the top | floorplan check on the routed layouts |
 | static IR drop | 3% (2% top, 1% partition) | lane and split pass sign-off's 1%; top 2% passes in sign-off without the partitions' load; with it (the partitions' cell power scaled to the workload, 3 mW a bank) 1.33% VDD and 1.62% VSS on top-19's routed grid, and 7.41% and 7.98% at vectorless power | signoff ir; make fft_engine-ir |
 | skew | within 100 ps over the core domain, 50 ps in a partition | lane 51.5 ps, split 30.0 ps; top port skew 53.9 ps against 45.5 ps on 4 registers (open); flat 125.5 ps at SS and 109.5 ps at FF (open); clock slew 77.5 ps at TT on 2 pins against 60 ps (open) | signoff clocks, flat_timing.sh |
-| idle power | at most 15% of full load | 12.12% (idle 22.56 mW, busy 186.12 mW, standard cells, routed top-23; not yet run on top-24) | idle_power.py |
+| idle power | at most 15% of full load | 12.28% (idle 22.90 mW, busy 186.45 mW, standard cells, routed top-24) | idle_power.py |
 | spare cells | 2% of cell area, 30 um coverage | lane 2.35%, 22.1 um; split 2.51%, 21.6 um; top 3.21%, 27.4 um | spare_coverage.py |
 | DRC and LVS | clean | lane and split pass; top DRC (the deck on 368 of 1,836 windows) and LVS pass, router 0 violations | signoff drc, lvs; router |
 | bench, coverage, mutants | all runs pass; 90% lines and branches | every bench run; 100% lines and branches; mutants pass | signoff on every level |
