@@ -198,6 +198,9 @@ On top-24::
   flat_timing: mode=func corner=slow wns_ps=-44.6 tns_ps=-186.3 hold_ps=25.9 skew_ps=125.5 registers=27486 parasitics=annotated unannotated_drivers=0 result=FAIL
   flat_timing: mode=func corner=fast wns_ps=150.3 tns_ps=0.0 hold_ps=3.4 skew_ps=109.5 registers=27486 parasitics=annotated unannotated_drivers=0 result=FAIL
   scan_shift: fft_engine PASS
+  four_state: rtl      PASS
+  four_state: gate     PASS
+  respin_ready: 6 of 6 checks pass
   slvt: fft_engine  slvt share  PASS  19.7% of 46266 cells
   spares: fft_engine  spare share  PASS  3.21%; spare reach PASS, farthest row point 27.4 um from a spare flop
 
