@@ -70,7 +70,7 @@ ECO_START ?= $(firstword $(wildcard $(foreach stage,7_eco 6_final 5_route 4_cts 
 respin:
 	@test -n "$(ECO_START)" || { echo "respin: the top has no database yet"; exit 1; }
 	ECO_START=$(ECO_START) ECO_OUT=build/eco ECO_FAULT=$(ECO_FAULT) \
-	$(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/fft_engine/config.mk \
+	$(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/fft_engine/config.mk \
 		WORK_HOME=build/eco/flow PARTITION_VIEWS=$(PARTITION_VIEWS) NUM_CORES=3 \
 		RUN_SCRIPT=flow/eco/respin.tcl RUN_LOG_NAME_STEM=respin run
 

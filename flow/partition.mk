@@ -11,13 +11,34 @@ fft_split_THREADS ?= 2
 # is repeated because a command-line value replaces it.
 PARTITION_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4_ASAP7*
 
-partition_flow = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+# The flow's own Makefile runs one job at a time: its 2_floorplan.sdc needs
+# 2_1_floorplan.sdc, which no rule makes but the floorplan step, so under a
+# parallel make a clean build stops at the floorplan.
+partition_flow = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk \
   WORK_HOME=$(CURDIR)/build/$(1) \
   NUM_CORES=$($(1)_THREADS) \
   DONT_USE_CELLS='$(PARTITION_DONT_USE)'
 
 partition_results = build/$(1)/results/asap7/$(1)/base
+
+# Content stamps of the long stages (scripts/stage.py)
+# A stage runs again when a file that it reads, a setting, or a tool's
+# version changed, not when a new checkout gave the files new dates.
+STAGE = python3 scripts/stage.py
+FLOW_INPUTS = $(FLOW_HOME)/Makefile $(FLOW_HOME)/scripts/*.tcl $(FLOW_HOME)/scripts/*.sh \
+  $(FLOW_HOME)/platforms/asap7/config.mk
+PARTITION_FLOW_TCL = $(addprefix flow/common/,chains.tcl cts_post.tcl cts_pre.tcl macros.tcl outline.tcl \
+  pdn.tcl pins.tcl post_place.tcl scan.tcl spares.tcl settings.mk)
+final_stamp = --inputs 'rtl/*.sv' designs/$(1).json 'constraints/$(1)*.sdc' flow/$(1)/config.mk \
+  $(PARTITION_FLOW_TCL) $(FLOW_INPUTS) \
+  --outputs $(call partition_results,$(1))/6_final.odb $(call partition_results,$(1))/6_final.gds \
+  --setting 'threads=$($(1)_THREADS)' 'dont_use=$(PARTITION_DONT_USE)'
+eco_stamp = --inputs $(call partition_results,$(1))/6_final.odb $(call partition_results,$(1))/6_final.spef \
+  $(call partition_results,$(1))/6_final.sdc flow/common/eco.tcl flow/common/eco.mk flow/common/eco_gds.mk \
+  $(FLOW_INPUTS) \
+  --outputs $(call partition_results,$(1))/7_eco.odb $(call partition_results,$(1))/7_eco.gds \
+  --setting 'threads=$($(1)_THREADS)' 'dont_use=$(PARTITION_DONT_USE)'
 
 define partition_targets
 .PHONY: $(1)-synth $(1)-floorplan $(1)-place $(1)-cts $(1)-route $(1)-final $(1)-eco $(1)-timing $(1)-early $(1)-clean
@@ -37,14 +58,20 @@ $(1)-cts:
 $(1)-route:
 	$$(call partition_flow,$(1)) route
 
+# The whole flow runs again, from a clean folder, when its stamp differs
 $(1)-final:
-	$$(call partition_flow,$(1)) finish gds
+	@if $(STAGE) fresh $(1)-final $$(call final_stamp,$(1)); then :; else \
+	  rm -rf build/$(1)/results build/$(1)/logs build/$(1)/reports build/$(1)/objects && \
+	  $$(call partition_flow,$(1)) finish gds && \
+	  $(STAGE) done $(1)-final $$(call final_stamp,$(1)); fi
 
 # The ECO starts from the routed database and never runs the flow before it
 $(1)-eco:
 	@test -f $(call partition_results,$(1))/6_final.odb || { echo "eco: $(1) has no 6_final.odb, run make $(1)-final first"; exit 1; }
-	$$(call partition_flow,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl RUN_LOG_NAME_STEM=7_eco
-	$$(call partition_flow,$(1)) -f $(CURDIR)/flow/common/eco_gds.mk eco-gds
+	@if $(STAGE) fresh $(1)-eco $$(call eco_stamp,$(1)); then :; else \
+	  $$(call partition_flow,$(1)) -f $(CURDIR)/flow/common/eco.mk run RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl RUN_LOG_NAME_STEM=7_eco && \
+	  $$(call partition_flow,$(1)) -f $(CURDIR)/flow/common/eco_gds.mk eco-gds && \
+	  $(STAGE) done $(1)-eco $$(call eco_stamp,$(1)); fi
 
 $(1)-timing: $(1)-place
 	QT_QPA_PLATFORM=offscreen $$(call partition_flow,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/common/report_place.tcl RUN_LOG_NAME_STEM=3_timing

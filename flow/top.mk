@@ -7,7 +7,8 @@ TOP_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
 
 PARTITION_VIEWS ?= $(TOP_BUILD)/views
 
-TOP_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+# One job at a time in the flow's Makefile, as for the partitions
+TOP_FLOW = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=flow/fft_engine/config.mk WORK_HOME=$(TOP_BUILD) \
 	PARTITION_VIEWS=$(PARTITION_VIEWS) PARTITION_STAGE=$(PARTITION_STAGE) NUM_CORES=$(TOP_THREADS) \
 	DONT_USE_CELLS="$(TOP_DONT_USE)"
@@ -19,7 +20,7 @@ TOP_RESULTS = $(TOP_BUILD)/results/asap7/fft_engine/base
 # Write the partitions' views from their placed or routed databases, one
 # corner a session. The typical view serves the IR and power analysis.
 PARTITION_STAGE ?= 7_eco
-partition_view = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+partition_view = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=flow/$(1)/config.mk WORK_HOME=$(TOP_BUILD)/views_work/$(1) \
 	NUM_CORES=1 CORNERS=$(2) TYPICAL_LIB_FILES='$$(TC_NLDM_LIB_FILES) $$(ADDITIONAL_LIBS)' \
 	PARTITION_ODB=$(CURDIR)/build/$(1)/results/asap7/$(1)/base/$(PARTITION_STAGE).odb \
@@ -29,37 +30,64 @@ partition_view = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 
 PARTITION_DATABASES = $(foreach partition,fft_lane fft_split,build/$(partition)/results/asap7/$(partition)/base/$(PARTITION_STAGE).odb)
 
-fft_engine-views: $(PARTITION_VIEWS)/written
+# Views are rewritten when a partition database or the view script changes
+# (scripts/stage.py), and kept while a partition run has removed its
+# database.
+VIEW_FILES = $(foreach partition,fft_lane fft_split,$(TOP_BUILD)/views/$(partition).lef \
+  $(foreach corner,slow fast typical,$(TOP_BUILD)/views/$(partition)_$(corner).lib))
+views_stamp = --inputs $(PARTITION_DATABASES) $(PARTITION_DATABASES:.odb=.sdc) flow/fft_engine/views.tcl \
+  flow/fft_lane/config.mk flow/fft_split/config.mk $(FLOW_INPUTS) \
+  --outputs $(VIEW_FILES) --setting 'stage=$(PARTITION_STAGE)'
 
-# Views are rewritten when a partition database is newer, and kept while a
-# partition run has removed its database.
-$(TOP_BUILD)/views/written: $(wildcard $(PARTITION_DATABASES))
-	@for database in $(PARTITION_DATABASES); do \
-		test -f $$database || { echo "views: $$database is missing; run the partition flow first"; exit 1; }; \
-	done
-	@mkdir -p $(TOP_BUILD)/views
-	$(call partition_view,fft_lane,slow)
-	$(call partition_view,fft_lane,fast)
-	$(call partition_view,fft_lane,typical)
-	$(call partition_view,fft_split,slow)
-	$(call partition_view,fft_split,fast)
-	$(call partition_view,fft_split,typical)
-	touch $@
+fft_engine-views:
+	@missing=0; for database in $(PARTITION_DATABASES); do test -f $$database || missing=1; done; \
+	if [ $$missing = 1 ]; then \
+	  if [ -f $(TOP_BUILD)/views/written ]; then echo "views: a partition database is missing, the views are kept"; exit 0; fi; \
+	  echo "views: $(PARTITION_DATABASES) are needed; run the partition flow first"; exit 1; \
+	fi; \
+	if $(STAGE) fresh fft_engine-views $(views_stamp); then exit 0; fi; \
+	mkdir -p $(TOP_BUILD)/views && \
+	$(call partition_view,fft_lane,slow) && \
+	$(call partition_view,fft_lane,fast) && \
+	$(call partition_view,fft_lane,typical) && \
+	$(call partition_view,fft_split,slow) && \
+	$(call partition_view,fft_split,fast) && \
+	$(call partition_view,fft_split,typical) && \
+	touch $(TOP_BUILD)/views/written && \
+	$(STAGE) done fft_engine-views $(views_stamp)
 
-fft_engine-synth: $(PARTITION_VIEWS)/written
+fft_engine-synth: fft_engine-views
 	$(TOP_FLOW) synth
 
-fft_engine-floorplan: $(PARTITION_VIEWS)/written
+fft_engine-floorplan: fft_engine-views
 	$(TOP_FLOW) floorplan
 
-fft_engine-place: $(PARTITION_VIEWS)/written
+fft_engine-place: fft_engine-views
 	$(TOP_FLOW) place
 
-fft_engine-cts: $(PARTITION_VIEWS)/written
+fft_engine-cts: fft_engine-views
 	$(TOP_FLOW) cts
 
-fft_engine-final: $(PARTITION_VIEWS)/written
-	$(TOP_FLOW) finish
+# The top's flow runs again, from a clean folder, when its stamp differs
+TOP_FLOW_TCL = $(addprefix flow/fft_engine/,config.mk outline.tcl macros.tcl scan.tcl pdn.tcl pins.tcl \
+  pre_place.tcl regions.tcl release_regions.tcl risers.tcl trunks.tcl final_pre.tcl) \
+  $(addprefix flow/common/,cts_pre.tcl chains.tcl cts_post.tcl spares.tcl)
+PARTITION_GDS = $(foreach partition,fft_lane fft_split,build/$(partition)/results/asap7/$(partition)/base/$(PARTITION_STAGE).gds)
+top_final_stamp = --inputs 'rtl/*.sv' designs/fft_engine.json 'constraints/fft_engine*.sdc' $(TOP_FLOW_TCL) \
+  $(VIEW_FILES) $(PARTITION_GDS) $(FLOW_INPUTS) \
+  --outputs $(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.gds \
+  --setting 'threads=$(TOP_THREADS)' 'dont_use=$(TOP_DONT_USE)' 'stage=$(PARTITION_STAGE)'
+top_eco_stamp = --inputs $(addprefix $(TOP_RESULTS)/6_final.,odb spef sdc) flow/common/eco.tcl flow/common/eco_gds.mk \
+  flow/fft_engine/eco.mk flow/fft_engine/eco_risers.tcl flow/fft_engine/eco_ports.tcl flow/fft_engine/eco_limits.tcl \
+  $(VIEW_FILES) $(PARTITION_GDS) $(FLOW_INPUTS) \
+  --outputs $(TOP_RESULTS)/7_eco.odb $(TOP_RESULTS)/7_eco.gds \
+  --setting 'threads=$(TOP_THREADS)' 'dont_use=$(TOP_DONT_USE)' 'stage=$(PARTITION_STAGE)'
+
+fft_engine-final: fft_engine-views
+	@if $(STAGE) fresh fft_engine-final $(top_final_stamp); then :; else \
+	  rm -rf $(TOP_BUILD)/results $(TOP_BUILD)/logs $(TOP_BUILD)/reports $(TOP_BUILD)/objects && \
+	  $(TOP_FLOW) finish && \
+	  $(STAGE) done fft_engine-final $(top_final_stamp); fi
 
 # The ECO starts from the routed top and never runs the flow before it. Its
 # first round repairs on the routed parasitics and estimates the new wires;
@@ -67,18 +95,24 @@ fft_engine-final: $(PARTITION_VIEWS)/written
 # own extraction (run top-20 routed at -117 ps after a +9.7 ps estimate);
 # the third puts taps on the channel risers and repairs again; the fourth
 # delays the clocks of the output buffer's registers that m_axis_tready
-# reaches late (run top-23) and repairs again.
+# reaches late (run top-23) and repairs again; the fifth takes back the
+# delays that put port registers past the skew window, buffers far clock
+# sinks and sizes up the drivers of slow wires (run top-24).
 fft_engine-eco:
 	@test -f $(TOP_RESULTS)/6_final.odb || { echo "eco: fft_engine has no 6_final.odb, run make fft_engine-final first"; exit 1; }
-	$(TOP_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl RUN_LOG_NAME_STEM=7_eco_1 \
-		ECO_INPUT=6_final ECO_OUTPUT=7_eco_1
-	$(TOP_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl RUN_LOG_NAME_STEM=7_eco_2 \
-		ECO_INPUT=7_eco_1 ECO_OUTPUT=7_eco_2
-	$(TOP_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl RUN_LOG_NAME_STEM=7_eco_3 \
-		ECO_INPUT=7_eco_2 ECO_OUTPUT=7_eco_3 ECO_CLOCK_TCL=$(CURDIR)/flow/fft_engine/eco_risers.tcl
-	$(TOP_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl RUN_LOG_NAME_STEM=7_eco \
-		ECO_INPUT=7_eco_3 ECO_OUTPUT=7_eco ECO_CLOCK_TCL=$(CURDIR)/flow/fft_engine/eco_ports.tcl
-	$(TOP_FLOW) -f $(CURDIR)/flow/common/eco_gds.mk eco-gds
+	@if $(STAGE) fresh fft_engine-eco $(top_eco_stamp); then :; else \
+	  $(TOP_FLOW) -f $(CURDIR)/flow/fft_engine/eco.mk run RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl RUN_LOG_NAME_STEM=7_eco_1 \
+	  ECO_INPUT=6_final ECO_OUTPUT=7_eco_1 && \
+	  $(TOP_FLOW) -f $(CURDIR)/flow/fft_engine/eco.mk run RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl RUN_LOG_NAME_STEM=7_eco_2 \
+	  ECO_INPUT=7_eco_1 ECO_OUTPUT=7_eco_2 && \
+	  $(TOP_FLOW) -f $(CURDIR)/flow/fft_engine/eco.mk run RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl RUN_LOG_NAME_STEM=7_eco_3 \
+	  ECO_INPUT=7_eco_2 ECO_OUTPUT=7_eco_3 ECO_CLOCK_TCL=$(CURDIR)/flow/fft_engine/eco_risers.tcl && \
+	  $(TOP_FLOW) -f $(CURDIR)/flow/fft_engine/eco.mk run RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl RUN_LOG_NAME_STEM=7_eco_4 \
+	  ECO_INPUT=7_eco_3 ECO_OUTPUT=7_eco_4 ECO_CLOCK_TCL=$(CURDIR)/flow/fft_engine/eco_ports.tcl && \
+	  $(TOP_FLOW) -f $(CURDIR)/flow/fft_engine/eco.mk run RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl RUN_LOG_NAME_STEM=7_eco \
+	  ECO_INPUT=7_eco_4 ECO_OUTPUT=7_eco ECO_CLOCK_TCL=$(CURDIR)/flow/fft_engine/eco_limits.tcl && \
+	  $(TOP_FLOW) -f $(CURDIR)/flow/common/eco_gds.mk eco-gds && \
+	  $(STAGE) done fft_engine-eco $(top_eco_stamp); fi
 
 $(TOP_RESULTS)/3_place.odb:
 	$(MAKE) --no-print-directory -f flow/top.mk fft_engine-place

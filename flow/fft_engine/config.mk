@@ -114,26 +114,6 @@ export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
 export PRE_FINAL_REPORT_TCL = flow/fft_engine/final_pre.tcl
 
-# ECO on the routed stage, with the partitions' margins
-export ECO_SETUP_MARGIN = 10
-export ECO_HOLD_MARGIN = 12
-export ECO_SLVT_TARGET = 27.5
-export ECO_SWAP_MARGIN = 20
-export ECO_REROUTE = changed
-# Taps of up to six flops within 30 um on each riser step (the ECO's last
-# round)
-export ECO_RISER_TAP_BUFFER = BUFx4_ASAP7_75t_L
-export ECO_RISER_TAP_FLOPS = 6
-export ECO_RISER_TAP_SPAN = 30
-# Delay the output buffer's data registers that miss setup from
-# m_axis_tready, one BUFx2 for every 15 ps short of a 10 ps margin, at most
-# two (the ECO's fourth round)
-export ECO_SKEW_REGISTERS = u_output_port/m_axis_tdata*
-export ECO_SKEW_BUFFER = BUFx2_ASAP7_75t_R
-export ECO_SKEW_MARGIN = 10
-export ECO_SKEW_STEP = 15
-export ECO_SKEW_MAX = 2
-
 # The top's GDS carries the partitions' routed layouts, from the stage that
 # wrote their views.
 export PARTITION_STAGE ?= 7_eco

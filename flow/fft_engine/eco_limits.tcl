@@ -1,0 +1,298 @@
+# Port skew and slew limits, an ECO step on the routed top
+
+# After the fourth round the top met setup and hold at every corner in
+# sign-off but missed three limits (run top-24):
+# - the port skew window on 4 of its 521 port registers, all output buffer
+#   registers that the fourth round had delayed by two buffers;
+# - the clock slew limit on 2 pins, a register and a spare flop that hang on
+#   a leaf 20 um and more from its buffer;
+# - the data slew limit on 23 pins, on crossbar wires of 130 to 260 um,
+#   most of them to the partitions, driven by buffers and inverters of
+#   sizes 2 to 6 with 52 ps of setup slack or more, which repair_design
+#   left as they were.
+# This step takes the delay buffers off port registers that stand late,
+# drives far clock sinks from a buffer of their own, and sizes up the drivers
+# of slow data pins. The round's repair then sees the new arrivals. With
+# ECO_LIMITS_DRY set it only reports what it would change.
+set block [ord::get_db_block]
+set microns [$block getDbUnitsPerMicron]
+set dry [expr {[info exists ::env(ECO_LIMITS_DRY)] && $::env(ECO_LIMITS_DRY)}]
+
+proc db_inst {name} {
+  set block [ord::get_db_block]
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} {
+    # The database keeps the brackets of a flop's name escaped
+    set inst [$block findInst [string map {[ \\[ ] \\]} $name]]
+  }
+  if {$inst eq "NULL"} {
+    utl::error FLW 890 "eco_limits: no instance $name in the database"
+  }
+  return $inst
+}
+
+proc clock_arrival {cell} {
+  get_property [get_pins -of_objects $cell -filter "lib_pin_name == CLK"] arrival_max_rise
+}
+
+# Port registers
+# The first registers behind an input of the two streams, through any logic,
+# and the registers that drive one of their outputs through buffers and
+# inverters alone (515 registers on top-24; sign-off counts 521). Scan and
+# reset ports are left out.
+proc is_register {master} {
+  expr {[$master findMTerm CLK] ne "NULL" && ![$master isBlock]}
+}
+proc is_repeater {master} {
+  regexp {^(BUF|INV|HB)} [$master getName]
+}
+proc port_registers {} {
+  set block [ord::get_db_block]
+  set found {}
+  foreach bterm [$block getBTerms] {
+    set port [$bterm getName]
+    if {![string match s_axis_* $port] && ![string match m_axis_* $port]} {
+      continue
+    }
+    set queue [list [$bterm getNet]]
+    set seen {}
+    while {[llength $queue]} {
+      set net [lindex $queue 0]
+      set queue [lrange $queue 1 end]
+      if {$net eq "NULL" || [dict exists $seen [$net getName]]} {
+        continue
+      }
+      dict set seen [$net getName] 1
+      foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        set master [$inst getMaster]
+        if {[$bterm getIoType] eq "INPUT" && [$iterm isInputSignal]} {
+          if {[is_register $master]} {
+            dict set found [$inst getName] 1
+          } elseif {![$master isBlock]} {
+            foreach output [$inst getITerms] {
+              if {[$output isOutputSignal]} {
+                lappend queue [$output getNet]
+              }
+            }
+          }
+        } elseif {[$bterm getIoType] eq "OUTPUT" && [$iterm isOutputSignal]} {
+          if {[is_register $master]} {
+            dict set found [$inst getName] 1
+          } elseif {[is_repeater $master]} {
+            lappend queue [[$inst findITerm A] getNet]
+          }
+        }
+      }
+    }
+  }
+  set registers {}
+  foreach name [dict keys $found] {
+    set cell [get_cells -quiet $name]
+    if {![llength $cell]} {
+      set cell [get_cells -quiet [string map {\\ ""} $name]]
+    }
+    if {[llength $cell] != 1} {
+      utl::error FLW 894 "eco_limits: register $name is not one cell in the timing graph"
+    }
+    lappend registers $cell
+  }
+  return $registers
+}
+
+proc mean_arrival {registers} {
+  set total 0.0
+  foreach cell $registers {
+    set total [expr {$total + [clock_arrival $cell]}]
+  }
+  expr {$total / [llength $registers]}
+}
+
+# 1. Port registers outside the window
+# Sign-off's window is 45.45 ps either side of its mean arrival, 541.8 ps
+# at SS on top-24, so it ends at 587.3 ps. The flow's derated SS arrivals
+# are later: the latest register that passed reads 624.1 ps here and the
+# earliest that failed 632.0 ps. A port register later than
+# ECO_PORT_CEILING, set below both, loses delay buffers from the fourth
+# round, one at a time, until it is under it.
+set registers [port_registers]
+if {![llength $registers]} {
+  utl::error FLW 891 "eco_limits: no port register found"
+}
+set mean [mean_arrival $registers]
+if {$dry} {
+  set stems {}
+  foreach cell $registers {
+    set stem [regsub -all {\[[0-9]+\]} [regsub {\$.*} [get_full_name $cell] ""] {[]}]
+    dict lappend stems $stem [clock_arrival $cell]
+  }
+  dict for {stem arrivals} $stems {
+    puts [format "eco_limits: port registers %s: %d, %.1f to %.1f ps" $stem [llength $arrivals] \
+      [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals]]
+  }
+}
+set ceiling $::env(ECO_PORT_CEILING)
+set late {}
+foreach cell $registers {
+  set arrival [clock_arrival $cell]
+  if {$arrival > $ceiling} {
+    lappend late [list $cell $arrival]
+  }
+}
+puts [format "eco_limits: %d port registers, mean clock arrival %.1f ps at SS, %d later than %.1f ps" \
+  [llength $registers] $mean [llength $late] $ceiling]
+set removed 0
+foreach item $late {
+  lassign $item cell arrival
+  set name [get_full_name $cell]
+  set iterm [[db_inst $name] findITerm CLK]
+  while {$arrival > $ceiling} {
+    set net [$iterm getNet]
+    set buffer NULL
+    foreach term [$net getITerms] {
+      if {[$term isOutputSignal]} {
+        set buffer [$term getInst]
+      }
+    }
+    if {$buffer eq "NULL"} {
+      utl::error FLW 893 "eco_limits: the clock net of $name has no driver"
+    }
+    if {![string match clk_skew_* [$buffer getName]]} {
+      puts [format "eco_limits: %s stays at %.1f ps with no delay buffer left" $name $arrival]
+      break
+    }
+    if {[llength [$net getITerms]] != 2} {
+      utl::error FLW 892 "eco_limits: delay buffer [$buffer getName] drives more than $name"
+    }
+    set feed [[$buffer findITerm A] getNet]
+    puts [format "eco_limits: %s at %.1f ps loses %s" $name $arrival [$buffer getName]]
+    if {$dry} {
+      break
+    }
+    $iterm disconnect
+    $iterm connect $feed
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $net
+    incr removed
+    sta::delays_invalid
+    set arrival [clock_arrival $cell]
+  }
+}
+puts "eco_limits: $removed delay buffers taken off"
+if {$removed} {
+  puts [format "eco_limits: port registers' mean clock arrival now %.1f ps" [mean_arrival $registers]]
+}
+
+# 2. Far clock sinks
+# A sink whose clock slew at SS passes ECO_CLOCK_SLEW gets, with the other
+# slow sinks of its net, a buffer of its own beside them.
+set clock_limit $::env(ECO_CLOCK_SLEW)
+set slow_sinks {}
+foreach pin [get_pins -hierarchical */CLK] {
+  set slew [get_property $pin slew_max]
+  if {[string is double -strict $slew] && $slew > $clock_limit} {
+    dict lappend slow_sinks [get_full_name [get_nets -of_objects $pin]] $pin
+  }
+}
+set added 0
+dict for {net_name pins} $slow_sinks {
+  set x 0.0
+  set y 0.0
+  set names {}
+  foreach pin $pins {
+    set cell_name [get_full_name [get_cells -of_objects $pin]]
+    lassign [[[db_inst $cell_name] findITerm CLK] getAvgXY] found px py
+    set x [expr {$x + double($px) / $microns / [llength $pins]}]
+    set y [expr {$y + double($py) / $microns / [llength $pins]}]
+    lappend names [format "%s (%.1f ps)" [get_full_name $pin] [get_property $pin slew_max]]
+  }
+  puts [format "eco_limits: clock net %s, sinks over %.0f ps: %s; buffer at (%.1f, %.1f)" $net_name $clock_limit [join $names ", "] $x $y]
+  if {$dry} {
+    continue
+  }
+  set buffer [insert_buffer -buffer_cell $::env(ECO_CLOCK_BUFFER) -load_pins $pins -location [list $x $y] \
+    -buffer_name clk_sink_[incr added] -net_name clk_sink_${added}_net]
+  [[[$block findInst [get_full_name $buffer]] findITerm Y] getNet] setSigType CLOCK
+  sta::delays_invalid
+  foreach pin $pins {
+    puts [format "eco_limits: %s now %.1f ps" [get_full_name $pin] [get_property $pin slew_max]]
+  }
+}
+puts "eco_limits: $added clock buffers beside far sinks"
+
+# 3. Slow data pins
+# The driver of a net with a pin whose slew at SS is within ECO_SLEW_MARGIN
+# of the limit takes the next drive strength of its kind, up to three steps,
+# while the net stays slow. Only sizes change, so no net changes its pins.
+# The partitions' input pins count too: their views set no slew limit, but
+# the crossbar's wires reach them at up to 685 ps (top-24), and the flat
+# timing's worst paths end behind them in the split.
+set data_limit [expr {$::env(ECO_SLEW_LIMIT) - $::env(ECO_SLEW_MARGIN)}]
+set sizes {
+  BUF {x2 x3 x4 x4f x5 x6f x8 x10 x12 x12f x16f x24}
+  INV {x1 x2 x3 x4 x5 x6 x8 x11 x13}
+}
+proc stronger {master} {
+  global sizes
+  if {![regexp {^([A-Z]+)(x[0-9a-z]+)_(ASAP7_75t_\w+)$} $master -> kind size suffix] || ![dict exists $sizes $kind]} {
+    return ""
+  }
+  set order [dict get $sizes $kind]
+  set at [lsearch -exact $order $size]
+  foreach next [lrange $order [expr {$at + 1}] end] {
+    if {[[ord::get_db] findMaster ${kind}${next}_$suffix] ne "NULL"} {
+      return ${kind}${next}_$suffix
+    }
+  }
+  return ""
+}
+proc net_slew {net} {
+  set worst 0.0
+  foreach pin [get_pins -of_objects $net] {
+    set slew [get_property $pin slew_max]
+    if {[string is double -strict $slew] && $slew > $worst} {
+      set worst $slew
+    }
+  }
+  return $worst
+}
+set slow_nets {}
+foreach net [get_nets -hierarchical *] {
+  set driver [get_pins -of_objects $net -filter "direction == output"]
+  if {[llength $driver] != 1 || [get_property $driver is_port] || [get_property [get_cells -of_objects $driver] is_hierarchical]} {
+    continue
+  }
+  if {[[[db_inst [get_full_name [get_cells -of_objects $driver]]] getMaster] isBlock]} {
+    continue
+  }
+  if {[net_slew $net] > $data_limit} {
+    lappend slow_nets $net
+  }
+}
+set resized 0
+set unmet 0
+foreach net $slow_nets {
+  set driver [get_pins -of_objects $net -filter "direction == output"]
+  set cell_name [get_full_name [get_cells -of_objects $driver]]
+  set inst [db_inst $cell_name]
+  set before [[$inst getMaster] getName]
+  set slew_before [net_slew $net]
+  for {set step 1} {$step <= 3 && [net_slew $net] > $data_limit} {incr step} {
+    set master [stronger [[$inst getMaster] getName]]
+    if {$master eq "" || $dry} {
+      break
+    }
+    replace_cell [get_cells $cell_name] [lindex [get_lib_cells */$master] 0]
+    sta::delays_invalid
+  }
+  set after [[$inst getMaster] getName]
+  if {$after ne $before} {
+    incr resized
+  }
+  if {[net_slew $net] > $data_limit} {
+    incr unmet
+  }
+  puts [format "eco_limits: net %s, %s %s to %s, slew %.1f to %.1f ps" [get_full_name $net] $cell_name $before $after \
+    $slew_before [net_slew $net]]
+}
+puts [format "eco_limits: %d slow data nets, %d drivers sized up, %d still over %.0f ps" [llength $slow_nets] $resized $unmet $data_limit]
