@@ -22,12 +22,14 @@ export ECO_SKEW_BUFFER = BUFx2_ASAP7_75t_R
 export ECO_SKEW_MARGIN = 10
 export ECO_SKEW_STEP = 15
 export ECO_SKEW_MAX = 2
-# The fifth round: port registers later than 620 ps (derated SS) lose
-# delay buffers; clock sinks over 65 ps of slew at SS (60 ps at TT) take a
-# BUFx4 of their own; drivers of nets within 15 ps of the 320 ps slew limit
-# at SS are sized up (flow/fft_engine/eco_limits.tcl gives the reasons)
-export ECO_PORT_CEILING = 620
+# The fifth round: port registers later than 626 ps (derated SS) lose
+# delay buffers; clock sinks over 65 ps of slew at SS (60 ps at TT) move to
+# the nearest leaf; drivers of nets within 15 ps of the 320 ps slew limit at
+# SS are sized up, and where a cell input stays over, its loads over 250 ps
+# get a BUFx4 (flow/fft_engine/eco_limits.tcl gives the reasons)
+export ECO_PORT_CEILING = 626
 export ECO_CLOCK_SLEW = 65
-export ECO_CLOCK_BUFFER = BUFx4_ASAP7_75t_L
 export ECO_SLEW_LIMIT = 320
 export ECO_SLEW_MARGIN = 15
+export ECO_SLEW_SPLIT = 250
+export ECO_SPLIT_BUFFER = BUFx4_ASAP7_75t_L

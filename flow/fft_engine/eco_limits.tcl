@@ -5,14 +5,14 @@
 # - the port skew window on 4 of its 521 port registers, all output buffer
 #   registers that the fourth round had delayed by two buffers;
 # - the clock slew limit on 2 pins, a register and a spare flop that hang on
-#   a leaf 20 um and more from its buffer;
+#   a leaf buffer 108 um away, one on either side of it;
 # - the data slew limit on 23 pins, on crossbar wires of 130 to 260 um,
 #   most of them to the partitions, driven by buffers and inverters of
 #   sizes 2 to 6 with 52 ps of setup slack or more, which repair_design
 #   left as they were.
 # This step takes the delay buffers off port registers that stand late,
-# drives far clock sinks from a buffer of their own, and sizes up the drivers
-# of slow data pins. The round's repair then sees the new arrivals. With
+# moves far clock sinks to a nearer leaf, sizes up the drivers of slow data
+# pins and splits the far loads off a net that sizing could not mend. The round's repair then sees the new arrivals. With
 # ECO_LIMITS_DRY set it only reports what it would change.
 set block [ord::get_db_block]
 set microns [$block getDbUnitsPerMicron]
@@ -112,9 +112,12 @@ proc mean_arrival {registers} {
 # Sign-off's window is 45.45 ps either side of its mean arrival, 541.8 ps
 # at SS on top-24, so it ends at 587.3 ps. The flow's derated SS arrivals
 # are later: the latest register that passed reads 624.1 ps here and the
-# earliest that failed 632.0 ps. A port register later than
-# ECO_PORT_CEILING, set below both, loses delay buffers from the fourth
-# round, one at a time, until it is under it.
+# earliest that failed 632.0 ps, and no register stands between. A port
+# register later than ECO_PORT_CEILING, set between the two, loses delay
+# buffers from the fourth round, one at a time, until it is under it. A
+# ceiling of 620 ps (the first try, run top-25) also took them off nine
+# registers that passed, and two of those then missed setup from
+# m_axis_tready by up to 6.2 ps.
 set registers [port_registers]
 if {![llength $registers]} {
   utl::error FLW 891 "eco_limits: no port register found"
@@ -184,41 +187,70 @@ if {$removed} {
 }
 
 # 2. Far clock sinks
-# A sink whose clock slew at SS passes ECO_CLOCK_SLEW gets, with the other
-# slow sinks of its net, a buffer of its own beside them.
+# A sink whose clock slew at SS passes ECO_CLOCK_SLEW moves to the nearest
+# leaf buffer of its own tree. On top-24 the two such sinks stood 108 um
+# either side of their leaf buffer; a buffer at their centroid (the first
+# try of this round, run top-25) stood on the leaf buffer itself and left
+# them at 94 ps at TT.
 set clock_limit $::env(ECO_CLOCK_SLEW)
-set slow_sinks {}
+set moved 0
 foreach pin [get_pins -hierarchical */CLK] {
   set slew [get_property $pin slew_max]
-  if {[string is double -strict $slew] && $slew > $clock_limit} {
-    dict lappend slow_sinks [get_full_name [get_nets -of_objects $pin]] $pin
+  if {![string is double -strict $slew] || $slew <= $clock_limit} {
+    continue
   }
-}
-set added 0
-dict for {net_name pins} $slow_sinks {
-  set x 0.0
-  set y 0.0
-  set names {}
-  foreach pin $pins {
-    set cell_name [get_full_name [get_cells -of_objects $pin]]
-    lassign [[[db_inst $cell_name] findITerm CLK] getAvgXY] found px py
-    set x [expr {$x + double($px) / $microns / [llength $pins]}]
-    set y [expr {$y + double($py) / $microns / [llength $pins]}]
-    lappend names [format "%s (%.1f ps)" [get_full_name $pin] [get_property $pin slew_max]]
+  set cell_name [get_full_name [get_cells -of_objects $pin]]
+  set iterm [[db_inst $cell_name] findITerm CLK]
+  set net [$iterm getNet]
+  set leaf NULL
+  foreach term [$net getITerms] {
+    if {[$term isOutputSignal]} {
+      set leaf [$term getInst]
+    }
   }
-  puts [format "eco_limits: clock net %s, sinks over %.0f ps: %s; buffer at (%.1f, %.1f)" $net_name $clock_limit [join $names ", "] $x $y]
+  if {$leaf eq "NULL" || ![regexp {^clkbuf_leaf_[0-9]+_(.*)$} [$leaf getName] -> tree]} {
+    puts [format "eco_limits: %s at %.1f ps hangs on no leaf buffer, left as it is" [get_full_name $pin] $slew]
+    continue
+  }
+  lassign [$iterm getAvgXY] found x y
+  set best NULL
+  set best_distance 1e30
+  foreach inst [$block getInsts] {
+    if {$inst eq $leaf || ![string match clkbuf_leaf_*_$tree [$inst getName]]} {
+      continue
+    }
+    lassign [[$inst findITerm Y] getAvgXY] found lx ly
+    set distance [expr {hypot($lx - $x, $ly - $y)}]
+    if {$distance < $best_distance} {
+      set best $inst
+      set best_distance $distance
+    }
+  }
+  lassign [[$leaf findITerm Y] getAvgXY] found lx ly
+  set old_distance [expr {hypot($lx - $x, $ly - $y)}]
+  if {$best eq "NULL" || $best_distance >= $old_distance} {
+    puts [format "eco_limits: %s at %.1f ps has no nearer leaf than %s" [get_full_name $pin] $slew [$leaf getName]]
+    continue
+  }
+  puts [format "eco_limits: %s at %.1f ps moves from %s (%.1f um) to %s (%.1f um)" [get_full_name $pin] $slew \
+    [$leaf getName] [expr {$old_distance / $microns}] [$best getName] [expr {$best_distance / $microns}]]
   if {$dry} {
     continue
   }
-  set buffer [insert_buffer -buffer_cell $::env(ECO_CLOCK_BUFFER) -load_pins $pins -location [list $x $y] \
-    -buffer_name clk_sink_[incr added] -net_name clk_sink_${added}_net]
-  [[[$block findInst [get_full_name $buffer]] findITerm Y] getNet] setSigType CLOCK
+  $iterm disconnect
+  $iterm connect [[$best findITerm Y] getNet]
+  incr moved
+}
+if {$moved} {
   sta::delays_invalid
-  foreach pin $pins {
-    puts [format "eco_limits: %s now %.1f ps" [get_full_name $pin] [get_property $pin slew_max]]
+}
+foreach pin [get_pins -hierarchical */CLK] {
+  set slew [get_property $pin slew_max]
+  if {[string is double -strict $slew] && $slew > $clock_limit} {
+    puts [format "eco_limits: %s still at %.1f ps" [get_full_name $pin] $slew]
   }
 }
-puts "eco_limits: $added clock buffers beside far sinks"
+puts "eco_limits: $moved clock sinks moved to a nearer leaf"
 
 # 3. Slow data pins
 # The driver of a net with a pin whose slew at SS is within ECO_SLEW_MARGIN
@@ -283,7 +315,6 @@ foreach net $slow_nets {
       break
     }
     replace_cell [get_cells $cell_name] [lindex [get_lib_cells */$master] 0]
-    sta::delays_invalid
   }
   set after [[$inst getMaster] getName]
   if {$after ne $before} {
@@ -296,3 +327,52 @@ foreach net $slow_nets {
     $slew_before [net_slew $net]]
 }
 puts [format "eco_limits: %d slow data nets, %d drivers sized up, %d still over %.0f ps" [llength $slow_nets] $resized $unmet $data_limit]
+
+# Split the far loads off a net that sizing could not bring under the limit
+# Where standard-cell inputs stay slow, the loads slower than
+# ECO_SLEW_SPLIT get a buffer of their own, halfway from the driver to their
+# centroid. On top-25 an INVx13 drove 18 loads across 115 um and its far
+# cluster stayed at 327 ps.
+set split_limit $::env(ECO_SLEW_SPLIT)
+set split 0
+foreach net $slow_nets {
+  set far {}
+  set worst_cell 0.0
+  foreach pin [get_pins -of_objects $net -filter "direction == input"] {
+    set inst [db_inst [get_full_name [get_cells -of_objects $pin]]]
+    if {[[$inst getMaster] isBlock]} {
+      continue
+    }
+    set slew [get_property $pin slew_max]
+    set worst_cell [expr {max($worst_cell, $slew)}]
+    if {$slew > $split_limit} {
+      lappend far $pin
+    }
+  }
+  if {$worst_cell <= $data_limit || [llength $far] < 1} {
+    continue
+  }
+  set x 0.0
+  set y 0.0
+  foreach pin $far {
+    set inst [db_inst [get_full_name [get_cells -of_objects $pin]]]
+    lassign [[$inst findITerm [get_property $pin lib_pin_name]] getAvgXY] found px py
+    set x [expr {$x + double($px) / $microns / [llength $far]}]
+    set y [expr {$y + double($py) / $microns / [llength $far]}]
+  }
+  # The buffer stands halfway from the driver to the far loads, so that
+  # both halves of the wire are short.
+  set driver [get_pins -of_objects $net -filter "direction == output"]
+  set driver_inst [db_inst [get_full_name [get_cells -of_objects $driver]]]
+  lassign [[$driver_inst findITerm [get_property $driver lib_pin_name]] getAvgXY] found dx dy
+  set x [expr {($x + double($dx) / $microns) / 2}]
+  set y [expr {($y + double($dy) / $microns) / 2}]
+  puts [format "eco_limits: net %s keeps %.1f ps at a cell input; %d loads over %.0f ps get a buffer at (%.1f, %.1f)" \
+    [get_full_name $net] $worst_cell [llength $far] $split_limit $x $y]
+  if {$dry} {
+    continue
+  }
+  insert_buffer -buffer_cell $::env(ECO_SPLIT_BUFFER) -load_pins $far -location [list $x $y] \
+    -buffer_name slew_split_[incr split] -net_name slew_split_${split}_net
+}
+puts "eco_limits: $split nets split"
