@@ -35,8 +35,30 @@ The split has the same targets under ``fft_split-``. Runs go to
 (``fft_lane_THREADS`` and ``fft_split_THREADS``), so both fit in 6 threads
 at once and repeat exactly.
 
+Content stamps
+~~~~~~~~~~~~~~
+
+A new checkout gives every file a new date, while the build folder may keep
+the results of an earlier session, so the flow's own date rules would either
+run every stage again or keep a stage whose hook script changed. The long
+targets (``fft_lane-final``, ``fft_split-final``, their ``-eco``, the top's
+views, ``fft_engine-final`` and ``fft_engine-eco``) therefore carry a stamp
+in ``build/stamps`` written by ``scripts/stage.py``: a digest of every file
+that the stage reads (the RTL, constraints, level settings and hook
+scripts, the databases of the stage before it, the flow's own scripts; the
+parasitics and GDS carry the date of their writing, so the stamp reads the
+database that they come from instead), its
+settings on the command line (threads, cells kept out) and the versions of
+OpenROAD and Yosys. A target whose stamp matches and whose outputs exist is
+kept; any other runs again, the flow stages from a clean folder. Each call
+of the flow's Makefile runs one job at a time, because under a parallel make
+its ``2_floorplan.sdc`` rule needs a file that only the floorplan step
+writes, and a clean build then stopped at the floorplan.
+
 Settings by stage are in ``flow/common/settings.mk``, and each level's
-``config.mk`` adds only its bank names and pin order. The hook scripts in
+``config.mk`` adds only its bank names and pin order. The ECO stage's
+margins stand in ``flow/common/eco.mk``, so that a change there runs the ECO
+stage alone. The hook scripts in
 ``flow/common`` are:
 
 ====================  =========================  ===================================
@@ -348,7 +370,7 @@ error carries only the message number.
 Rounds of the top's ECO
 ^^^^^^^^^^^^^^^^^^^^^^^
 
-``make fft_engine-eco`` runs the script four times, each round reading the
+``make fft_engine-eco`` runs the script five times, each round reading the
 last one's routed and extracted stage (``ECO_INPUT``, ``ECO_OUTPUT``):
 
 =====  ===========  ==========================================================
@@ -362,16 +384,34 @@ round  stage        work
                     to six flops within 30 um on each riser step, against
                     their 225 ps of clock slew at TT; then the repairs
                     (top-23)
-4      ``7_eco``    ``eco_ports.tcl``: one BUFx2 ahead of the clock pin of an
+4      ``7_eco_4``  ``eco_ports.tcl``: one BUFx2 ahead of the clock pin of an
                     output buffer data register for every 15 ps that it
                     lacks of a 10 ps setup margin, at most two, since
                     m_axis_tready reaches them late and they were clocked
                     ahead of the mean arrival; then the repairs (top-24)
+5      ``7_eco``    ``eco_limits.tcl``: a port register clocked later than
+                    620 ps (derated SS) loses round 4's delay buffers one at
+                    a time; clock sinks over 65 ps of slew at SS get a BUFx4
+                    beside them; the driver of a net within 15 ps of the
+                    320 ps slew limit at SS, the partitions' input pins
+                    counted, takes up to three larger sizes; then the
+                    repairs (top-25)
 =====  ===========  ==========================================================
 
 A round's clock step (``ECO_CLOCK_TCL``) runs after the incremental global
 route has started, so that the global router routes the nets that it
-changes.
+changes. The rounds' settings stand in ``flow/fft_engine/eco.mk``, apart from
+the flow's, and ``make fft_engine-eco`` runs all five again only when the
+routed top, a round's script or a setting changed (Content stamps).
+
+Round 5's ceiling comes from sign-off's figures on top-24: its window is
+45.45 ps either side of its mean arrival, 541.8 ps at SS, so it ends at
+587.3 ps, while the flow's derated arrivals read the latest register that
+passed at 624.1 ps and the earliest that failed at 632.0 ps. Of the 394
+nets that round 5 found within 15 ps of the slew limit, 244 were still
+over 305 ps after three sizes, all at the partitions' input pins at the
+end of crossbar wires of 130 to 260 um, which the partitions' views give
+no limit; sign-off's pins all came under it.
 
 Lane partition
 --------------

@@ -34,7 +34,9 @@ final_stamp = --inputs 'rtl/*.sv' designs/$(1).json 'constraints/$(1)*.sdc' flow
   $(PARTITION_FLOW_TCL) $(FLOW_INPUTS) \
   --outputs $(call partition_results,$(1))/6_final.odb $(call partition_results,$(1))/6_final.gds \
   --setting 'threads=$($(1)_THREADS)' 'dont_use=$(PARTITION_DONT_USE)'
-eco_stamp = --inputs $(call partition_results,$(1))/6_final.odb $(call partition_results,$(1))/6_final.spef \
+# The parasitics and GDS carry the date of their writing, so the stamps read
+# the databases that they come from instead.
+eco_stamp = --inputs $(call partition_results,$(1))/6_final.odb \
   $(call partition_results,$(1))/6_final.sdc flow/common/eco.tcl flow/common/eco.mk flow/common/eco_gds.mk \
   $(FLOW_INPUTS) \
   --outputs $(call partition_results,$(1))/7_eco.odb $(call partition_results,$(1))/7_eco.gds \

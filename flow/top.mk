@@ -68,18 +68,19 @@ fft_engine-place: fft_engine-views
 fft_engine-cts: fft_engine-views
 	$(TOP_FLOW) cts
 
-# The top's flow runs again, from a clean folder, when its stamp differs
+# The top's flow runs again, from a clean folder, when its stamp differs.
+# The partitions' GDS, which the top's GDS takes in, come from the
+# databases that the stamps read.
 TOP_FLOW_TCL = $(addprefix flow/fft_engine/,config.mk outline.tcl macros.tcl scan.tcl pdn.tcl pins.tcl \
   pre_place.tcl regions.tcl release_regions.tcl risers.tcl trunks.tcl final_pre.tcl) \
   $(addprefix flow/common/,cts_pre.tcl chains.tcl cts_post.tcl spares.tcl)
-PARTITION_GDS = $(foreach partition,fft_lane fft_split,build/$(partition)/results/asap7/$(partition)/base/$(PARTITION_STAGE).gds)
 top_final_stamp = --inputs 'rtl/*.sv' designs/fft_engine.json 'constraints/fft_engine*.sdc' $(TOP_FLOW_TCL) \
-  $(VIEW_FILES) $(PARTITION_GDS) $(FLOW_INPUTS) \
+  $(VIEW_FILES) $(PARTITION_DATABASES) $(FLOW_INPUTS) \
   --outputs $(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.gds \
   --setting 'threads=$(TOP_THREADS)' 'dont_use=$(TOP_DONT_USE)' 'stage=$(PARTITION_STAGE)'
-top_eco_stamp = --inputs $(addprefix $(TOP_RESULTS)/6_final.,odb spef sdc) flow/common/eco.tcl flow/common/eco_gds.mk \
+top_eco_stamp = --inputs $(addprefix $(TOP_RESULTS)/6_final.,odb sdc) flow/common/eco.tcl flow/common/eco_gds.mk \
   flow/fft_engine/eco.mk flow/fft_engine/eco_risers.tcl flow/fft_engine/eco_ports.tcl flow/fft_engine/eco_limits.tcl \
-  $(VIEW_FILES) $(PARTITION_GDS) $(FLOW_INPUTS) \
+  $(VIEW_FILES) $(PARTITION_DATABASES) $(FLOW_INPUTS) \
   --outputs $(TOP_RESULTS)/7_eco.odb $(TOP_RESULTS)/7_eco.gds \
   --setting 'threads=$(TOP_THREADS)' 'dont_use=$(TOP_DONT_USE)' 'stage=$(PARTITION_STAGE)'
 

@@ -77,7 +77,10 @@ The build machine needs OpenROAD with OpenROAD-flow-scripts (`$FLOW_HOME`,
 asap7 platform), Yosys with slang, OpenSTA (`sta`), Verilator, Icarus
 Verilog, KLayout, ImageMagick, Python 3 with NumPy, and the `signoff`
 command, which is the project's sign-off. Make `build/` a link to a cache
-folder if you want runs to survive a new checkout.
+folder if you want runs to survive a new checkout: the long stages (each
+partition's flow and ECO, the top's views, flow and ECO rounds) carry
+content stamps in `build/stamps`, so a new checkout reruns only the stages
+whose files, settings or tools changed (scripts/stage.py).
 
 | command | what it does |
 |---|---|
@@ -87,7 +90,7 @@ folder if you want runs to survive a new checkout.
 | `make unit` | unit tests of the multiplier, lane, split and a top-level smoke run |
 | `make reference` | the reference model's checks against a direct transform |
 | `make fft_lane-final` (also `fft_split-`) | a partition from RTL to GDS |
-| `make fft_lane-eco` (also `fft_split-`, `fft_engine-`) | the scripted ECO on a routed level (stage 7_eco; the top's in four rounds, with taps on the channel risers in the third and clock delay at the output buffer in the fourth) |
+| `make fft_lane-eco` (also `fft_split-`, `fft_engine-`) | the scripted ECO on a routed level (stage 7_eco; the top's in five rounds, with taps on the channel risers in the third, clock delay at the output buffer in the fourth, and the port skew window and slew limits in the fifth) |
 | `scripts/route_picture.sh LEVEL [STAGE]` | the small layout picture of a routed level under runs/ |
 | `make fft_engine-final` | the partitions' views, then the top from RTL to GDS |
 | `make signoff` | every level to GDS, `signoff run` on each, and the project's own checks (floorplan, flat timing, idle power, scan shift, four-state reset, respin readiness, SLVT share, spares) |
