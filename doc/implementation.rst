@@ -390,12 +390,15 @@ round  stage        work
                     m_axis_tready reaches them late and they were clocked
                     ahead of the mean arrival; then the repairs (top-24)
 5      ``7_eco``    ``eco_limits.tcl``: a port register clocked later than
-                    620 ps (derated SS) loses round 4's delay buffers one at
-                    a time; clock sinks over 65 ps of slew at SS get a BUFx4
-                    beside them; the driver of a net within 15 ps of the
-                    320 ps slew limit at SS, the partitions' input pins
-                    counted, takes up to three larger sizes; then the
-                    repairs (top-25)
+                    626 ps (derated SS) loses round 4's delay buffers one at
+                    a time; a clock sink over 65 ps of slew at SS moves to
+                    the nearest leaf buffer of its tree; the driver of a net
+                    within 15 ps of the 320 ps slew limit at SS, the
+                    partitions' input pins counted, takes up to three larger
+                    sizes, and where a cell input stays over, the loads over
+                    250 ps get a BUFx4 halfway to them; then the repairs
+                    (top-26; the first version, top-25, is in the record
+                    Closure of the top's limits)
 =====  ===========  ==========================================================
 
 A round's clock step (``ECO_CLOCK_TCL``) runs after the incremental global
@@ -407,11 +410,12 @@ routed top, a round's script or a setting changed (Content stamps).
 Round 5's ceiling comes from sign-off's figures on top-24: its window is
 45.45 ps either side of its mean arrival, 541.8 ps at SS, so it ends at
 587.3 ps, while the flow's derated arrivals read the latest register that
-passed at 624.1 ps and the earliest that failed at 632.0 ps. Of the 394
-nets that round 5 found within 15 ps of the slew limit, 244 were still
-over 305 ps after three sizes, all at the partitions' input pins at the
-end of crossbar wires of 130 to 260 um, which the partitions' views give
-no limit; sign-off's pins all came under it.
+passed at 624.1 ps and the earliest that failed at 632.0 ps, with none
+between. Of the 394 nets that round 5 found within 15 ps of the slew
+limit, 244 were still over 305 ps after three sizes, all at the
+partitions' input pins at the end of crossbar wires of 130 to 260 um,
+which the partitions' views give no limit; sign-off's own pins all came
+under it on top-26.
 
 Lane partition
 --------------
@@ -560,7 +564,7 @@ target                            result
 ``make fft_engine-final``         routing, fill, the final report and the GDS with
                                   the partitions' layouts merged
                                   (``6_final.odb``, ``6_final.gds``)
-``make fft_engine-eco``           the routed-stage ECO in four rounds
+``make fft_engine-eco``           the routed-stage ECO in five rounds
                                   (``7_eco.odb``, ``.gds``)
 ``make fft_engine-report``        placed timing by path group, a global-route
                                   congestion estimate and pictures

@@ -55,10 +55,18 @@ top        top-21   clock tree          -24.9     n/a       +10.0      n/a      
 top        top-22   routed ECO          -30.4     -1,518    +12.0      n/a           0        n/a          531.4 x 332.1
 top        top-23   ECO, signoff        -27.7     -875      +10.9      n/a           0        n/a          531.4 x 332.1
 top        top-24   ECO, signoff        +9.8      0         +9.7       n/a           0        n/a          531.4 x 332.1
+fft_lane   lane-9   clean rebuild, ECO  +3.4      0         +8.8       0             0        47.5%        96.3 x 247.3
+fft_split  split-9  clean rebuild, ECO  +5.5      0         +11.5      0             0        47.2%        70.8 x 247.3
+top        top-25   ECO, signoff        -6.2      -9.1      +7.2       n/a           0        n/a          531.4 x 332.1
+top        top-26   ECO, signoff        +5.0      0         +11.2      n/a           0        n/a          531.4 x 332.1
+top        top-cg1  clock tree          stopped   n/a       n/a        n/a           not run  n/a          531.4 x 332.1
 =========  =======  ==================  ========  ========  =========  ============  =======  ===========  =============
 
 Rows lane-8 and split-8 are sign-off's figures on the ECO stage (lane run 7
-and split run 7 of the ECO script as committed); top-18's and top-21's
+and split run 7 of the ECO script as committed; lane-9 and split-9 rebuilt
+them from a clean checkout byte for byte, so they carry their figures);
+top-25's and top-26's are sign-off's, top-25's from ``--only
+slack,clocks,electrical``; top-18's and top-21's
 figures are the tree stage's estimates, top-22's the ECO round's own
 extraction in OpenROAD, and top-20's, top-23's and top-24's sign-off's.
 DRC in the rows of the top's ECO runs is the router's count; the kit's
@@ -91,3 +99,7 @@ Records
 * ``third_pass.rst``: top-20 to top-24, the top's four ECO rounds, the
   spine riser trial, sign-off of every level with ``--record``, and the
   DRC windows.
+* ``closure.rst``: lane-9, split-9, top-25, top-26 and top-cg1, the clean
+  checkout's rebuild of the partitions, the fifth ECO round against the
+  port skew window and the slew limits, and the first attempt at the top's
+  cell count.
