@@ -14,8 +14,8 @@ with 46 SRAM banks in all.
 
 The design is **not signed off**. Every level has been taken through scan
 stitching, clock trees and routing to GDS (run records First full pass,
-Second pass, Third pass and Closure of the top's limits). The partitions' routed databases go through a
-scripted ECO stage, after which `signoff run --record` gives **SIGNOFF
+Second pass, Third pass and Closure of the top's limits). The partitions'
+routed databases go through a scripted ECO stage, after which `signoff run --record` gives **SIGNOFF
 PASS** on fft_lane (run lane-8) and on fft_split (run split-8). The lane's
 clock skew, 51.5 ps in sign-off's figures, is over the 50 ps that the
 requirements allow inside a partition (pending row partition_skew).
@@ -67,12 +67,12 @@ typical-only bank view, so paths through the banks are estimates.
 | top shape | 1.6:1, channels at most 12 um | 531.4 x 332.1 um (1.600:1), channels 9.98 to 10.03 um; the control cluster check fails (263 um), because top-19's tree named the trunk repeaters after the root gates | floorplan check |
 | pin sides | input west, output east, register port and clocks south | every port on its edge | floorplan check |
 | routing layers | partitions M1-M6, top M1-M7 | signal wires within M2-M6 and M2-M7, none on M1 at the top | floorplan check on the routed layouts |
-| static IR drop | 3% (2% top, 1% partition) | lane and split pass sign-off's 1%; top 2% passes in sign-off without the partitions' load; with it (the partitions' cell power scaled to the workload, 3 mW a bank) 1.33% VDD and 1.62% VSS on top-19's routed grid, and 7.41% and 7.98% at vectorless power | signoff ir; make fft_engine-ir |
+| static IR drop | 3% (2% top, 1% partition) | lane and split pass sign-off's 1%; top 1.43% VDD and 1.66% VSS in sign-off (top-26), without the partitions' load; with it (the partitions' cell power scaled to the workload, 3 mW a bank) 1.33% VDD and 1.62% VSS on top-19's routed grid, and 7.41% and 7.98% at vectorless power | signoff ir; make fft_engine-ir |
 | skew | within 100 ps over the core domain, 50 ps in a partition | lane 51.5 ps, split 30.0 ps; top port skew 43.5 ps against 45.45 ps, clock slew 54.7 ps at TT against 60 ps; flat 126.5 ps at SS and 110.0 ps at FF (open) | signoff clocks, flat_timing.sh |
 | idle power | at most 15% of full load | 12.27% (idle 22.87 mW, busy 186.46 mW, standard cells, routed top-26) | idle_power.py |
 | spare cells | 2% of cell area, 30 um coverage | lane 2.35%, 22.1 um; split 2.51%, 21.6 um; top 3.21%, 27.4 um | spare_coverage.py |
 | DRC and LVS | clean | lane and split pass; top (top-26) DRC (the deck on 368 of 1,836 windows) and LVS pass, router 0 violations | signoff drc, lvs; router |
-| bench, coverage, mutants | all runs pass; 90% lines and branches | every bench run; 100% lines and branches; mutants pass | signoff on every level |
+| bench, coverage, mutants | all runs pass; 90% lines and branches | every bench run; lines and branches 100% in the lane and the split, 99.8% (985 of 987) and 99.8% (408 of 409) at the top, rtl/sequencer.sv lines 321-322 unreached; mutants 26 of 30 caught at the top (85% needed), 20 of 20 in control | signoff on every level |
 | cells (estimates) | top 11,000, lane 24,000, split 20,000 | top 35,023 at synthesis, buffers and ties aside, against sign-off's 33,000 (open; 29,039 with the branch's entry clock gates); lane 55,548, split 45,165 at synthesis | signoff size |
 
 Open misses and the locked limits that misstate the requirements are listed
