@@ -4,6 +4,12 @@ PARTITIONS = fft_lane fft_split
 fft_lane_THREADS ?= 4
 fft_split_THREADS ?= 2
 
+# ECO rounds on a routed partition
+# A second round starts from the first one's routed and extracted database,
+# so that its repairs see the wires of the nets that the first one made.
+fft_lane_ECO_ROUNDS ?= 2
+fft_split_ECO_ROUNDS ?= 1
+
 # Cells kept out of synthesis and repair
 # DFFHQx4 has no scan twin, and clock gates come only from the RTL wrapper.
 # Scan flops stay usable so that repair can resize them after the swap, and
@@ -40,7 +46,12 @@ eco_stamp = --inputs $(call partition_results,$(1))/6_final.odb \
   $(call partition_results,$(1))/6_final.sdc flow/common/eco.tcl flow/common/eco.mk $(wildcard flow/$(1)/eco.mk) flow/common/eco_gds.mk \
   $(FLOW_INPUTS) \
   --outputs $(call partition_results,$(1))/7_eco.odb $(call partition_results,$(1))/7_eco.gds \
-  --setting 'threads=$($(1)_THREADS)' 'dont_use=$(PARTITION_DONT_USE)'
+  --setting 'threads=$($(1)_THREADS)' 'dont_use=$(PARTITION_DONT_USE)' 'rounds=$($(1)_ECO_ROUNDS)'
+
+# One ECO round from stage $(2) to stage $(3)
+eco_round = $(call partition_flow,$(1)) -f $(CURDIR)/flow/common/eco.mk $(addprefix -f $(CURDIR)/,$(wildcard flow/$(1)/eco.mk)) \
+  run RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl RUN_LOG_NAME_STEM=$(3) ECO_INPUT=$(2) ECO_OUTPUT=$(3)
+eco_rounds = $(if $(filter 2,$($(1)_ECO_ROUNDS)),$(call eco_round,$(1),6_final,7_eco_1) && $(call eco_round,$(1),7_eco_1,7_eco),$(call eco_round,$(1),6_final,7_eco))
 
 define partition_targets
 .PHONY: $(1)-synth $(1)-floorplan $(1)-place $(1)-cts $(1)-route $(1)-final $(1)-eco $(1)-timing $(1)-early $(1)-clean
@@ -71,8 +82,7 @@ $(1)-final:
 $(1)-eco:
 	@test -f $(call partition_results,$(1))/6_final.odb || { echo "eco: $(1) has no 6_final.odb, run make $(1)-final first"; exit 1; }
 	@if $(STAGE) fresh $(1)-eco $$(call eco_stamp,$(1)); then :; else \
-	  $$(call partition_flow,$(1)) -f $(CURDIR)/flow/common/eco.mk $(addprefix -f $(CURDIR)/,$(wildcard flow/$(1)/eco.mk)) \
-	    run RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl RUN_LOG_NAME_STEM=7_eco && \
+	  $$(call eco_rounds,$(1)) && \
 	  $$(call partition_flow,$(1)) -f $(CURDIR)/flow/common/eco_gds.mk eco-gds && \
 	  $(STAGE) done $(1)-eco $$(call eco_stamp,$(1)); fi
 
