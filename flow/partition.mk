@@ -2,7 +2,7 @@
 
 PARTITIONS = fft_lane fft_split
 fft_lane_THREADS ?= 4
-fft_split_THREADS ?= 2
+fft_split_THREADS ?= 4
 
 # ECO rounds on a routed partition
 # A second round starts from the first one's routed and extracted database,

@@ -139,10 +139,37 @@ if {[info exists ::env(CLOCK_TRUNKS_TCL)]} {
   estimate_parasitics -placement
 }
 
+# Scale the signal wires' estimate where a level asks for it
+# The repair here reads placement parasitics, and on the split's routed
+# database the platform's estimate read 22 ps less negative slack than the
+# extraction. The next stage's repair then starts far behind.
+if {[info exists ::env(CTS_SIGNAL_RC_SCALE)]} {
+  set handle [open $::env(PLATFORM_DIR)/setRC.tcl]
+  set platform_rc [read $handle]
+  close $handle
+  if {![regexp {set_wire_rc -signal -resistance (\S+) -capacitance (\S+)} $platform_rc -> resistance capacitance]} {
+    utl::error FLW 873 "cts_post: no signal wire RC in the platform's setRC.tcl"
+  }
+  set scale $::env(CTS_SIGNAL_RC_SCALE)
+  set_wire_rc -signal -resistance [expr {$resistance * $scale}] -capacitance [expr {$capacitance * $scale}]
+  estimate_parasitics -placement
+  puts "cts_post: signal wires estimated at $scale times the platform's resistance and capacitance"
+}
+
 # Repair the scan enable tree, then setup and hold
-# Placement saw scan_en as a constant and left its fanout unbuffered.
+# Placement saw scan_en as a constant and left its fanout unbuffered. A
+# level may repair hold here to a wider margin than at global route, where
+# the routed clock wires move its arrivals and each repair pass costs an
+# incremental route.
 repair_design_helper
-repair_timing_helper
+if {[info exists ::env(CTS_HOLD_SLACK_MARGIN)]} {
+  set route_hold_margin $::env(HOLD_SLACK_MARGIN)
+  set ::env(HOLD_SLACK_MARGIN) $::env(CTS_HOLD_SLACK_MARGIN)
+  repair_timing_helper
+  set ::env(HOLD_SLACK_MARGIN) $route_hold_margin
+} else {
+  repair_timing_helper
+}
 detailed_placement
 check_placement -verbose
 report_clock_skew
