@@ -255,16 +255,54 @@ if {[info exists ::env(ECO_CLOCK_TCL)] && $::env(ECO_CLOCK_TCL) ne ""} {
   report_state clock
 }
 
+# Run a repair, and run it again where the resizer stops on a global route
+# On the split's routed database the resizer stopped with RSZ-0074 when it
+# built a buffered tree from the incremental global route of a net whose
+# route reached only some of its loads. Keeping the net, or moving its
+# cells, did not help. What the repair changed before it stopped is kept,
+# and it runs again while each run gains slack (hold at FF for the hold
+# repair, setup at SS for the others).
+proc repair_step {label arguments} {
+  global reports output
+  if {$label eq "hold"} {
+    set scene [sta::find_scene fast]
+    set check min
+  } else {
+    set scene [sta::find_scene slow]
+    set check max
+  }
+  for {set attempt 1} {$attempt <= 5} {incr attempt} {
+    set log $reports/${output}_${label}_$attempt.log
+    set before [sta::worst_slack_scene $scene $check]
+    if {![catch {tee -file $log $arguments} message]} {
+      return
+    }
+    set handle [open $log]
+    set text [read $handle]
+    close $handle
+    if {![regexp {RSZ-0074\] [^\n]* net '([^']+)'} $text -> net]} {
+      error $message
+    }
+    set after [sta::worst_slack_scene $scene $check]
+    puts [format "eco: %s stopped with RSZ-0074 on net %s at %s ps (attempt %d)" \
+      $label $net [picoseconds $after] $attempt]
+    if {$after <= $before} {
+      puts "eco: $label gained nothing on attempt $attempt and ends there"
+      return
+    }
+  }
+}
+
 # Repair slew and capacitance
-repair_design -slew_margin 10 -cap_margin 10 -verbose
+repair_step design [list repair_design -slew_margin 10 -cap_margin 10 -verbose]
 report_state design
 
 # Repair setup
-repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -verbose
+repair_step setup [list repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -verbose]
 report_state setup
 
 # Repair hold
-repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin -repair_tns 100 -verbose
+repair_step hold [list repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin -repair_tns 100 -verbose]
 report_state hold
 
 # Legalize the new and resized cells
