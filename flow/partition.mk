@@ -8,7 +8,7 @@ fft_split_THREADS ?= 4
 # A second round starts from the first one's routed and extracted database,
 # so that its repairs see the wires of the nets that the first one made.
 fft_lane_ECO_ROUNDS ?= 2
-fft_split_ECO_ROUNDS ?= 1
+fft_split_ECO_ROUNDS ?= 2
 
 # Cells kept out of synthesis and repair
 # DFFHQx4 has no scan twin, and clock gates come only from the RTL wrapper.

@@ -298,7 +298,9 @@ repair_step design [list repair_design -slew_margin 10 -cap_margin 10 -verbose]
 report_state design
 
 # Repair setup
-repair_step setup [list repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -verbose]
+# A level may hold the repair to some of its moves (ECO_SETUP_OPTIONS).
+set setup_options [expr {[info exists ::env(ECO_SETUP_OPTIONS)] ? $::env(ECO_SETUP_OPTIONS) : ""}]
+repair_step setup [list repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -verbose {*}$setup_options]
 report_state setup
 
 # Repair hold

@@ -1,0 +1,12 @@
+# Split ECO settings
+
+# The setup repair sizes cells and swaps pins only. Every run that could
+# buffer, clone, unbuffer or swap thresholds stopped with RSZ-0074 on the
+# global route of u_multiplier.re_negative[12] on split-10, the last at
+# -18.6 ps; sizing and pin swaps alone took it from -24.2 to +4.7 ps with 68
+# cells sized up.
+export ECO_SETUP_OPTIONS = -sequence sizeup,swap -skip_gate_cloning -skip_buffering -skip_buffer_removal \
+  -skip_last_gasp -skip_vt_swap -skip_crit_vt_swap
+
+# Only the nets that the repairs change lose their wires, as on the lane.
+export ECO_REROUTE = changed
