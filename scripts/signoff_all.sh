@@ -10,7 +10,7 @@ status=0
 # The partitions run side by side to GDS and through their ECO stage, then
 # the top on their routed views and through its own ECO stage.
 echo "signoff: building the partitions and the top"
-make --no-print-directory -j2 fft_lane-final fft_split-final fft_lane_THREADS=6 fft_split_THREADS=5 || status=1
+make --no-print-directory -j2 fft_lane-final fft_split-final fft_lane_THREADS=6 fft_split_THREADS=4 || status=1
 make --no-print-directory -j2 fft_lane-eco fft_split-eco fft_lane_THREADS=4 fft_split_THREADS=4 || status=1
 make --no-print-directory fft_engine-final TOP_THREADS=6 || status=1
 make --no-print-directory fft_engine-eco TOP_THREADS=6 || status=1

@@ -158,15 +158,24 @@ if {[info exists ::env(CTS_SIGNAL_RC_SCALE)]} {
 
 # Repair the scan enable tree, then setup and hold
 # Placement saw scan_en as a constant and left its fanout unbuffered. A
-# level may repair hold here to a wider margin than at global route, where
-# the routed clock wires move its arrivals and each repair pass costs an
-# incremental route.
+# level may repair hold here with a wider hold uncertainty on some capture
+# registers, whose hold reads worse once the tree is routed. The
+# uncertainty goes back to the clock's own before the stage is written.
 repair_design_helper
-if {[info exists ::env(CTS_HOLD_SLACK_MARGIN)]} {
-  set route_hold_margin $::env(HOLD_SLACK_MARGIN)
-  set ::env(HOLD_SLACK_MARGIN) $::env(CTS_HOLD_SLACK_MARGIN)
+if {[info exists ::env(CTS_HOLD_PINS)]} {
+  set hold_pins {}
+  foreach pin [all_registers -clock_pins] {
+    if {[string match $::env(CTS_HOLD_PINS) [get_full_name $pin]]} {
+      lappend hold_pins $pin
+    }
+  }
+  if {![llength $hold_pins]} {
+    utl::error FLW 874 "cts_post: no register clock pin matches $::env(CTS_HOLD_PINS)"
+  }
+  set_clock_uncertainty -hold $::env(CTS_HOLD_PIN_UNCERTAINTY) $hold_pins
+  puts "cts_post: hold repaired with $::env(CTS_HOLD_PIN_UNCERTAINTY) ps of hold uncertainty at [llength $hold_pins] clock pins"
   repair_timing_helper
-  set ::env(HOLD_SLACK_MARGIN) $route_hold_margin
+  unset_clock_uncertainty -hold $hold_pins
 } else {
   repair_timing_helper
 }

@@ -116,12 +116,14 @@ export CLOCK_TRUNK_DELAY_BUFFER = BUFx2_ASAP7_75t_R
 export CLOCK_TRUNK_TOLERANCE = 8
 export CTS_BUF_LIST = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
 export HOLD_SLACK_MARGIN = 10
-# Hold is repaired to 45 ps at the clock tree stage. On top-28's tree the
-# crossbar's captures from the lanes read +10.0 ps at FF there and -24.8 ps
-# with the trunks globally routed, and repair at global route then spent
-# 80 minutes on 1,093 endpoints. Those paths are one gate from a lane's
-# output register to the crossbar's.
-export CTS_HOLD_SLACK_MARGIN = 45
+# The clock tree stage repairs hold at the crossbar's registers with 35 ps
+# more than the clock's 8 ps of hold uncertainty. On top-28's tree their
+# captures from the lanes read +10.0 ps at FF there and -24.8 ps with the
+# trunks globally routed, and repair at global route then spent 80 minutes
+# on 1,093 endpoints. A 45 ps margin on every register (top-29) stopped
+# with RSZ-0064 at -69.4 ps on the register file's scan input.
+export CTS_HOLD_PINS = u_crossbar/*
+export CTS_HOLD_PIN_UNCERTAINTY = 43
 export SKIP_REPORT_METRICS = 1
 
 # routing and final report
