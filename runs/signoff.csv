@@ -24,18 +24,18 @@ fft_lane,bench_column_cycles,4608
 fft_lane,bench_head_cycles,3
 fft_lane,bench_idle_end_ns,26324.9
 fft_lane,bench_idle_start_ns,24505.1
-fft_lane,cell_area_um2,7546.23
+fft_lane,cell_area_um2,7547.25
 fft_lane,core_area_um2,21215.6
 fft_lane,die_area_um2,21919.2
 fft_lane,excepted_endpoints,0
 fft_lane,exceptions,3
-fft_lane,hold_slack_ns,0.010204
+fft_lane,hold_slack_ns,0.011633
 fft_lane,period_ns,0.909
-fft_lane,power_mw,83.4749
-fft_lane,setup_slack_ns,-0.004816
+fft_lane,power_mw,83.4795
+fft_lane,setup_slack_ns,0.004398
 fft_lane,synth_cells,55548
 fft_lane,timed_endpoints,18612
-fft_lane,wire_length_um,353615
+fft_lane,wire_length_um,353588
 fft_split,bench_busy_end_ns,17205.8
 fft_split,bench_busy_start_ns,13012.5
 fft_split,bench_column_cycles,4608

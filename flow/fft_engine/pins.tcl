@@ -51,7 +51,7 @@ foreach inst [$block getInsts] {
     }
     set ports {}
     foreach iterm [$inst getITerms] {
-        if {![string match scan_* [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} {
+        if {![regexp {^scan_(in|out)} [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} {
             continue
         }
         foreach bterm [[$iterm getNet] getBTerms] {
