@@ -191,3 +191,8 @@ more. top-30 stands on the views of lane-10's and split-10's flow
 databases, as top-28 did, so it was judged at global route and not routed
 in detail: both partitions have changed in their ECO stages since, and the
 split has changed again in split-11.
+
+Views written from lane-14's and split-11's ECO databases read the
+registers' mean clock arrival at 268.6 ps (lane) and 291.2 ps (split) at
+SS, against the 267.1 and 286.4 ps that top-30's trunks were balanced to,
+within the ECO's 8 ps trunk tolerance.

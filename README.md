@@ -72,8 +72,8 @@ banks are estimates.
 | core clock at SS | 0.909 ns, no negative slack | lane-14 +4.4 ps (sign-off); split-11 -11.2 ps (ECO stage's extraction); top-30 +0.9 ps at global route; top-26 +5.0 ps on the old partitions; flat over all levels on top-26 -17.5 ps (the pair bus into the split) | signoff slack; flat_timing.sh |
 | hold at FF | no negative slack | lane-14 +11.6 ps; split-11 +12.0 ps; top-30 +10.0 ps at global route; top-26 +11.2 ps; flat on top-26 +2.7 ps | signoff slack; flat_timing.sh |
 | scan shift at 100 MHz | timed | shift mode setup +4,643 ps on lane-14; all 24 chains of top-26 shift in simulation (2,653 cycles) | signoff slack (shift), scan_shift.py |
-| SLVT share | at most 28% a level | lane-14 26.9%; split-11 27.5% after its ECO; top-26 19.7% | eco stage, slvt_share.py |
-| partition utilization | 54% (the floorplan check holds 53% to 54%) | lane-14 53.7% routed; split-11 55.4% (open) | check_floorplan.py |
+| SLVT share | at most 28% a level | lane-14 26.9%; split-11 27.5%; top-26 19.7% | slvt_share.py |
+| partition utilization | 54% (the floorplan check holds 53% to 54%) | lane-14 53.7% routed (every floorplan item passes); split-11 55.4% (open, every other floorplan item passes) | check_floorplan.py |
 | die area | at most 21,920 (lane), 15,930 (split), 165,300 um2 (top) | lane 21,919 um2, split 15,921 um2; top outline 165,166 um2 (517.536 x 319.14 um, reached global route only) | signoff goals; top-27 |
 | top shape | 1.6:1, channels at most 12 um | 1.622:1 within the check's 3%, channels 10 um (top-27); the control cluster reads 125 um on top-26 with the check that counts only the modules' own cells | floorplan check |
 | pin sides | input west, output east, register port and clocks south | every port on its edge (top-26) | floorplan check |
@@ -81,7 +81,7 @@ banks are estimates.
 | static IR drop | 3% (2% top, 1% partition) | lane-14 0.45%; top-26 1.43% VDD and 1.66% VSS, with each partition's own power at its instance (sign-off's power check adds it), so the drops of top and lane add up to 1.88% and 2.11% | signoff ir |
 | skew | within 100 ps over the core domain, 50 ps in a partition | lane-14 51.3 ps (open), port skew 27.7 ps; flat on top-26 126.5 ps at SS and 110.0 ps at FF (open) | signoff clocks, flat_timing.sh |
 | idle power | at most 15% of full load | 12.27% on top-26 | idle_power.py |
-| spare cells | 2% of cell area, 30 um coverage | lane-8 2.35%, 22.1 um; split-8 2.51%, 21.6 um; top-26 3.21%, 27.4 um; not yet measured on the redrawn levels | spare_coverage.py |
+| spare cells | 2% of cell area, 30 um coverage | lane-14 2.45%, 21.4 um; split-11 2.47%, 21.3 um; top-26 3.21%, 27.4 um | spare_coverage.py |
 | DRC and LVS | clean | lane-14 DRC (deck) and LVS pass, router 0 violations | signoff drc, lvs |
 | bench, coverage, mutants | all runs pass; 90% lines and branches | every bench run; coverage and mutants pass on every level | signoff on every level |
 | cells (estimates) | top 11,000, lane 24,000, split 20,000; planned top 18,000 at RTL freeze | top 35,023 at synthesis against sign-off's ceiling at twice the planned 18,000; lane 55,548, split 45,165 at synthesis | signoff size |
