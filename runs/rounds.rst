@@ -132,6 +132,15 @@ retry after each stop, ran on a copy of split-11's database in parallel
 _19271_ at +2.6 and +4.2 ps and then on net6325, where setup had fallen to
 -11.2 ps, and that run was stopped ahead of its route.
 
+Sign-off on split-11's ECO database (commit e662d73's pending rows)::
+
+  fail slew/func/TT: 96.312 ps (at most 60), spare_6_1_sdfh_13/CLK; 24 of 2483 pins over
+  SIGNOFF FAIL fft_split (not signed off): 25 passed; failed: clocks; open: slack; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+
+The 24 pins are spare flops of groups spare_6_1 and spare_6_3, which the
+clock tree stage hangs up to four on a leaf net and up to 90.1 um from it
+(pending fft_split:clocks, not yet attempted).
+
 The split therefore misses setup after three attempts (pending
 fft_split:slack), the best at -11.2 ps. The route takes 15 to 35 ps back
 from what the ECO repaired, and the resizer cannot buffer on the split's

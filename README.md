@@ -34,7 +34,9 @@ the split's ECO and top-30 at commit 989d56b):
   and its two ECO rounds at -11.2 ps. The ECO's setup repair stops in the
   resizer (RSZ-0074) on the split's incremental global routes whenever it
   may buffer, so it sizes cells and swaps pins only, and the route then
-  takes much of what it repaired.
+  takes much of what it repaired. Its sign-off passes 25 checks, leaves
+  setup open and fails clock slew at TT on 24 spare flops that the clock
+  tree stage hung up to 90 um from their leaf (96.3 ps against 60 ps).
 - fft_engine has not been rebuilt on the redrawn partitions. Its outline
   (517.536 x 319.14 um, 1.622:1, inside the 165,300 um2 goal) and clock
   plan reach global route on views of the partitions' flow databases:
