@@ -109,7 +109,7 @@ whose files, settings or tools changed (scripts/stage.py).
 | `make unit` | unit tests of the multiplier, lane, split and a top-level smoke run |
 | `make reference` | the reference model's checks against a direct transform |
 | `make fft_lane-final` (also `fft_split-`) | a partition from RTL to GDS |
-| `make fft_lane-eco` (also `fft_split-`, `fft_engine-`) | the scripted ECO on a routed level (stage 7_eco). The top's is one round, which trims the trunks' delay buffers on the routed parasitics and works on the port skew window and the slew limits before the repairs |
+| `make fft_lane-eco` (also `fft_split-`, `fft_engine-`) | the scripted ECO on a routed level (stage 7_eco). Each partition's runs two rounds, the second on the first one's extraction (7_eco_1). The top's is one round, which trims the trunks' delay buffers on the routed parasitics and works on the port skew window and the slew limits before the repairs |
 | `scripts/route_picture.sh LEVEL [STAGE]` | the small layout picture of a routed level under runs/ |
 | `make fft_engine-final` | the partitions' views, then the top from RTL to GDS |
 | `make signoff` | every level to GDS, stepping B's respin, `signoff run` on each level and on stepping B, the project's own checks (floorplan, flat timing, idle power, scan shift, four-state reset, respin readiness, SLVT share, spares), and the hand-off views |
