@@ -53,6 +53,9 @@ foreach {name original} [concat $::bank_clocks $::spare_clocks] {
     puts [format "cts_post: %s on %s, %.1f um away" $name [$leaf getName] [expr {$distance / $microns}]]
   } else {
     lappend spare_distances [expr {$distance / $microns}]
+    if {[info exists ::env(SPARE_CLOCK_REACH)] && $distance / $microns > $::env(SPARE_CLOCK_REACH) && [regexp {^(.*)_sdfh_[0-9]+$} $name -> group]} {
+      dict lappend far_spares $group $pin
+    }
   }
 }
 if {[llength $::spare_clocks]} {
@@ -74,6 +77,43 @@ read_sdc $::env(FLOW_SDC_FILE)
 set_propagated_clock [all_clocks]
 set_wire_rc -clock -layer M5
 estimate_parasitics -placement
+
+# Give each spare group that hangs far from its leaves a clock buffer of its own
+# On split-11 spare flops hung up to 90.1 um from their leaf, and 24 of them
+# reached 96.3 ps of clock slew at TT against 60 ps. The lane's reached
+# 33.6 um and passed.
+if {[info exists far_spares]} {
+  dict for {group pins} $far_spares {
+    set total_x 0.0
+    set total_y 0.0
+    set loads {}
+    foreach pin $pins {
+      lassign [$pin getAvgXY] found x y
+      set total_x [expr {$total_x + $x}]
+      set total_y [expr {$total_y + $y}]
+      lappend loads [get_pins [[$pin getInst] getName]/CLK]
+    }
+    set location [list [expr {$total_x / [llength $pins] / $microns}] [expr {$total_y / [llength $pins] / $microns}]]
+
+    # Move the group onto the leaf nearest its centre, then buffer it there
+    set nearest {}
+    foreach leaf $leaves {
+      lassign [$leaf getLocation] leaf_x leaf_y
+      lappend nearest [list [expr {hypot($leaf_x - $total_x / [llength $pins], $leaf_y - $total_y / [llength $pins])}] $leaf]
+    }
+    set leaf [lindex [lsort -real -index 0 $nearest] 0 1]
+    foreach pin $pins {
+      $pin disconnect
+      $pin connect [[$leaf findITerm Y] getNet]
+    }
+    estimate_parasitics -placement
+    insert_buffer -buffer_cell $::env(SPARE_CLOCK_BUFFER) -load_pins $loads -location $location \
+      -buffer_name ${group}_clock -net_name ${group}_clock_net
+    puts [format "cts_post: %d spare flops of %s on a clock buffer at (%.1f, %.1f)" \
+      [llength $pins] $group {*}$location]
+  }
+  estimate_parasitics -placement
+}
 
 # Bring the partition's tree to its planned insertion delay
 # The mean clock arrival at the registers (banks aside) is read at SS with

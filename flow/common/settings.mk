@@ -86,6 +86,10 @@ export FLOW_SDC_FILE = $(PROJECT_ROOT)/constraints/$(DESIGN_NAME)_flow.sdc
 export SCAN_CHAINS = clk 4
 export SCAN_FIRST_PORT = 0
 export SPARE_FLOPS_ON_LEAVES = 1
+# A spare group whose flops hang more than 40 um from their leaves gets a
+# clock buffer of its own at the group (cts_post.tcl)
+export SPARE_CLOCK_REACH = 40
+export SPARE_CLOCK_BUFFER = BUFx4_ASAP7_75t_L
 export SKIP_CTS_REPAIR_TIMING = 1
 export CTS_BUF_LIST = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
 export HOLD_SLACK_MARGIN = 10
