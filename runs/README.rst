@@ -70,6 +70,7 @@ top        top-27b   global route        +0.6      0         +10.0      0       
 top        top-28    global route        +0.8      0         -7.9       0             not run  n/a          517.5 x 319.1
 fft_lane   lane-14   ECO, signoff        +4.4      0         +11.6      0             0        53.7%        93.5 x 234.4
 fft_split  split-11  routed ECO          -11.2     -66.5     +12.0      0             0        55.4%        67.9 x 234.4
+fft_split  split-12  clock tree          -23.3     n/a       +10.0      n/a           not run  n/a          67.9 x 234.4
 top        top-29    clock tree          +0.3      0         -69.4      n/a           not run  n/a          517.5 x 319.1
 top        top-29b   global route        -34.7     -79.1     +10.0      0             not run  n/a          517.5 x 319.1
 top        top-30    global route        +0.9      0         +10.0      0             not run  n/a          517.5 x 319.1
@@ -84,6 +85,7 @@ estimates on views of the partitions' clock tree stage, with hold at a
 10 ps repair margin; top-28's on views of the routed partitions, with hold
 where its repair stood when it was stopped. lane-14's row is sign-off's;
 split-11's is its ECO stage's own extraction after its second round;
+split-12's is its clock tree stage's, on the scaled estimate;
 top-29's is its clock tree stage's, where hold repair stopped; top-29b's
 and top-30's are the global route's estimates on the same views as
 top-28's, with hold at the 10 ps repair margin.
@@ -127,7 +129,7 @@ Records
 * ``redraw.rst``: lane-10, lane-11, split-10, top-27, top-27b and top-28,
   the outlines at the locked die-area goals, one insertion delay, the top's
   two-way trunk balance and the split's ECO stage.
-* ``rounds.rst``: lane-14, split-10's last ECO trials, split-11, top-29,
+* ``rounds.rst``: lane-14, split-10's last ECO trials, split-11, split-12, top-29,
   top-29b and top-30, the partitions' second ECO round, the resizer's stop
   on the split's global routes, the clock tree stage's estimate, the top's
   hold at the clock tree stage and the scan ports below each partition.

@@ -139,7 +139,19 @@ Sign-off on split-11's ECO database (commit e662d73's pending rows)::
 
 The 24 pins are spare flops of groups spare_6_1 and spare_6_3, which the
 clock tree stage hangs up to four on a leaf net and up to 90.1 um from it
-(pending fft_split:clocks, not yet attempted).
+(pending fft_split:clocks). The clock tree stage now gives a spare group
+whose flops hang more than 40 um from their leaves a BUFx4 clock buffer of
+its own at the group (``cts_post.tcl``, commit 882882a; the lane's reached
+33.6 um). Run split-12 repeated split-11's clock tree stage on its
+placement with that change only::
+
+  cts_post: 14 spare flops of spare_6_1 on a clock buffer at (22.1, 228.8)
+  cts_post: 14 spare flops of spare_6_3 on a clock buffer at (43.1, 228.5)
+
+With placement parasitics the worst spare clock slew read 33.4 ps
+(spare_6_3_sdfh_12) against 92.7 ps on split-11's tree (spare_6_3_sdfh_7).
+The stage's setup repair ended at -23.3 ps on the scaled estimate, against
+split-11's -18.3 ps. split-12 was not routed.
 
 The split therefore misses setup after three attempts (pending
 fft_split:slack), the best at -11.2 ps. The route takes 15 to 35 ps back
