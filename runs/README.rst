@@ -73,7 +73,7 @@ fft_split  split-11  routed ECO          -11.2     -66.5     +12.0      0       
 fft_split  split-12  clock tree          -23.3     n/a       +10.0      n/a           not run  n/a          67.9 x 234.4
 top        top-29    clock tree          +0.3      0         -69.4      n/a           not run  n/a          517.5 x 319.1
 top        top-29b   global route        -34.7     -79.1     +10.0      0             not run  n/a          517.5 x 319.1
-top        top-30    global route        +0.9      0         +10.0      0             not run  n/a          517.5 x 319.1
+top        top-30    route stopped       +0.9      0         +10.0      0             44       n/a          517.5 x 319.1
 =========  ========  ==================  ========  ========  =========  ============  =======  ===========  =============
 
 lane-10's and lane-13's rows are sign-off's, lane-11's and lane-12's their
@@ -88,7 +88,8 @@ split-11's is its ECO stage's own extraction after its second round;
 split-12's is its clock tree stage's, on the scaled estimate;
 top-29's is its clock tree stage's, where hold repair stopped; top-29b's
 and top-30's are the global route's estimates on the same views as
-top-28's, with hold at the 10 ps repair margin.
+top-28's, with hold at the 10 ps repair margin; top-30's DRC is the
+detailed router's count when it ran out of memory.
 Rows lane-8 and split-8 are sign-off's figures on the ECO stage (lane run 7
 and split run 7 of the ECO script as committed; lane-9 and split-9 rebuilt
 them from a clean checkout byte for byte, so they carry their figures);

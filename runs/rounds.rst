@@ -209,9 +209,18 @@ Its global route closes setup and hold in 16 minutes, with no overflow::
 
 The clock tree stage inserted 10,125 hold buffers and global route 466
 more. top-30 stands on the views of lane-10's and split-10's flow
-databases, as top-28 did, so it was judged at global route and not routed
-in detail: both partitions have changed in their ECO stages since, and the
-split has changed again in split-11.
+databases, as top-28 did, and both partitions have changed in their ECO
+stages since. Its detailed route, on four threads beside split-11's ECO,
+went down to 44 violations and then ran out of the machine's memory in its
+eighth stubborn-tiles iteration::
+
+  Number of violations = 22059, 3825, 3119, 186, 52, 45, 44, 44
+  Command terminated by signal 9
+  Elapsed time: 2:34:19[h:]min:sec. CPU time: user 31316.21 sys 1654.66 (356%). Peak memory: 48928820KB.
+
+The router's memory grew from 16 to 45 GB within that iteration. top-26
+routed in 60 minutes on six threads at 36.5 GB. The top therefore has no
+routed database at the new outline.
 
 Views written from lane-14's and split-11's ECO databases read the
 registers' mean clock arrival at 268.6 ps (lane) and 291.2 ps (split) at

@@ -37,13 +37,17 @@ the split's ECO and top-30 at commit 989d56b):
   takes much of what it repaired. Its sign-off passes 25 checks, leaves
   setup open and fails clock slew at TT on 24 spare flops that the clock
   tree stage hung up to 90 um from their leaf (96.3 ps against 60 ps).
+  That stage now gives such a spare group a clock buffer of its own, which
+  split-12 checked at the clock tree stage only (33.4 ps).
 - fft_engine has not been rebuilt on the redrawn partitions. Its outline
   (517.536 x 319.14 um, 1.622:1, inside the 165,300 um2 goal) and clock
   plan reach global route on views of the partitions' flow databases:
   top-30 closes setup there at +0.9 ps and hold at +10.0 ps, with no
   overflow, in a 16-minute stage, now that the clock tree stage repairs the
   crossbar's hold with 35 ps more uncertainty and each partition's scan
-  ports sit below it. It was not routed in detail. The routed top-26 and
+  ports sit below it. Its detailed route reached 44 violations and then ran
+  out of the machine's memory (48.9 GB) in a stubborn-tiles iteration, so
+  the top has no routed database at the new outline. The routed top-26 and
   its figures belong to the old partitions and outlines.
 
 `make ci` passes on a clean clone with an empty HOME in 14 minutes (commits
