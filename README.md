@@ -54,7 +54,7 @@ the split's ECO and top-30 at commit 989d56b):
 db8ddb7 and 989d56b). Every open item stands in signoff/pending, and a
 level with an open item is not signed off.
 
-**RTL freeze** is declared at commit 178c044 (doc/plan.rst, RTL freeze).
+**RTL freeze** is declared at commit 178c044 (specification, section RTL freeze).
 Stepping A now places a spare group within 10 um of each root gate's enable
 and beside the input port's valid register, which the respin script takes
 for stepping B's gate enable. The respin has not been run on a stepping A
