@@ -75,7 +75,7 @@ banks are estimates.
 |---|---|---|---|
 | column interval | at most 4,608 cycles | 4,608 | signoff bench, test=workload |
 | head of column | stepping A first beat at E + 3 on an idle engine, stepping B at E + 2 | 3 cycles, and 2 in stepping B | bench test=head, make eco-rtl |
-| core clock at SS | 0.909 ns, no negative slack | lane-14 +4.4 ps (sign-off); split-11 -11.2 ps (ECO stage's extraction); top-30 +0.9 ps at global route; top-26 +5.0 ps on the old partitions; flat over all levels on top-26 -17.5 ps (the pair bus into the split) | signoff slack; flat_timing.sh |
+| core clock at SS | 0.909 ns, no negative slack | lane-14 +4.4 ps (sign-off); split-11 -11.2 ps on 11 endpoints (sign-off, open); top-30 +0.9 ps at global route; top-26 +5.0 ps on the old partitions; flat over all levels on top-26 -17.5 ps (the pair bus into the split) | signoff slack; flat_timing.sh |
 | hold at FF | no negative slack | lane-14 +11.6 ps; split-11 +12.0 ps; top-30 +10.0 ps at global route; top-26 +11.2 ps; flat on top-26 +2.7 ps | signoff slack; flat_timing.sh |
 | scan shift at 100 MHz | timed | shift mode setup +4,643 ps on lane-14; all 24 chains of top-26 shift in simulation (2,653 cycles) | signoff slack (shift), scan_shift.py |
 | SLVT share | at most 28% a level | lane-14 26.9%; split-11 27.5%; top-26 19.7% | slvt_share.py |
@@ -83,12 +83,12 @@ banks are estimates.
 | die area | at most 21,920 (lane), 15,930 (split), 165,300 um2 (top) | lane 21,919 um2, split 15,921 um2; top outline 165,166 um2 (517.536 x 319.14 um, reached global route only) | signoff goals; top-27 |
 | top shape | 1.6:1, channels at most 12 um | 1.622:1 within the check's 3%, channels 10 um (top-27); the control cluster reads 125 um on top-26 with the check that counts only the modules' own cells | floorplan check |
 | pin sides | input west, output east, register port and clocks south | every port on its edge (top-26) | floorplan check |
-| routing layers | partitions M1-M6, top M1-M7 | signal wires within M2-M6 on lane-10 | floorplan check |
+| routing layers | partitions M1-M6, top M1-M7 | signal wires within M2-M6 on lane-14 and split-11 | floorplan check |
 | static IR drop | 3% (2% top, 1% partition) | lane-14 0.45%; top-26 1.43% VDD and 1.66% VSS, with each partition's own power at its instance (sign-off's power check adds it), so the drops of top and lane add up to 1.88% and 2.11% | signoff ir |
 | skew | within 100 ps over the core domain, 50 ps in a partition | lane-14 51.3 ps (open), port skew 27.7 ps; flat on top-26 126.5 ps at SS and 110.0 ps at FF (open) | signoff clocks, flat_timing.sh |
 | idle power | at most 15% of full load | 12.27% on top-26 | idle_power.py |
 | spare cells | 2% of cell area, 30 um coverage | lane-14 2.45%, 21.4 um; split-11 2.47%, 21.3 um; top-26 3.21%, 27.4 um | spare_coverage.py |
-| DRC and LVS | clean | lane-14 DRC (deck) and LVS pass, router 0 violations | signoff drc, lvs |
+| DRC and LVS | clean | lane-14 and split-11 DRC (deck) and LVS pass, router 0 violations | signoff drc, lvs |
 | bench, coverage, mutants | all runs pass; 90% lines and branches | every bench run; coverage and mutants pass on every level | signoff on every level |
 | cells (estimates) | top 11,000, lane 24,000, split 20,000; planned top 18,000 at RTL freeze | top 35,023 at synthesis against sign-off's ceiling at twice the planned 18,000; lane 55,548, split 45,165 at synthesis | signoff size |
 
