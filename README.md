@@ -51,7 +51,8 @@ the split's ECO and top-30 at commit 989d56b):
   its figures belong to the old partitions and outlines.
 
 `make ci` passes on a clean clone with an empty HOME in 14 minutes (commits
-db8ddb7 and 989d56b). Every open item stands in signoff/pending, and a
+db8ddb7 and 989d56b), and in 32.8 minutes on commit 661c193, where the
+lane's global placement took about 25 minutes for a cause not yet found. Every open item stands in signoff/pending, and a
 level with an open item is not signed off.
 
 **RTL freeze** is declared at commit 178c044 (specification, section RTL freeze).
