@@ -10,7 +10,7 @@
 #   most of them to the partitions, driven by buffers and inverters of
 #   sizes 2 to 6 with 52 ps of setup slack or more, which repair_design
 #   left as they were.
-# This step takes the delay buffers off port registers that stand late,
+# This step delays the leaves of early port registers,
 # moves far clock sinks to a nearer leaf, sizes up the drivers of slow data
 # pins and splits the far loads off a net that sizing could not mend. The round's repair then sees the new arrivals. With
 # ECO_LIMITS_DRY set it only reports what it would change.
@@ -18,172 +18,22 @@ set block [ord::get_db_block]
 set microns [$block getDbUnitsPerMicron]
 set dry [expr {[info exists ::env(ECO_LIMITS_DRY)] && $::env(ECO_LIMITS_DRY)}]
 
-proc db_inst {name} {
-  set block [ord::get_db_block]
-  set inst [$block findInst $name]
-  if {$inst eq "NULL"} {
-    # The database keeps the brackets of a flop's name escaped
-    set inst [$block findInst [string map {[ \\[ ] \\]} $name]]
-  }
-  if {$inst eq "NULL"} {
-    utl::error FLW 890 "eco_limits: no instance $name in the database"
-  }
-  return $inst
-}
-
-proc clock_arrival {cell} {
-  get_property [get_pins -of_objects $cell -filter "lib_pin_name == CLK"] arrival_max_rise
-}
-
-# Port registers
-# The first registers behind an input of the two streams, through any logic,
-# and the registers that drive one of their outputs through buffers and
-# inverters alone (515 registers on top-24; sign-off counts 521). Scan and
-# reset ports are left out.
-proc is_register {master} {
-  expr {[$master findMTerm CLK] ne "NULL" && ![$master isBlock]}
-}
-proc is_repeater {master} {
-  regexp {^(BUF|INV|HB)} [$master getName]
-}
-proc port_registers {} {
-  set block [ord::get_db_block]
-  set found {}
-  foreach bterm [$block getBTerms] {
-    set port [$bterm getName]
-    if {![string match s_axis_* $port] && ![string match m_axis_* $port]} {
-      continue
-    }
-    set queue [list [$bterm getNet]]
-    set seen {}
-    while {[llength $queue]} {
-      set net [lindex $queue 0]
-      set queue [lrange $queue 1 end]
-      if {$net eq "NULL" || [dict exists $seen [$net getName]]} {
-        continue
-      }
-      dict set seen [$net getName] 1
-      foreach iterm [$net getITerms] {
-        set inst [$iterm getInst]
-        set master [$inst getMaster]
-        if {[$bterm getIoType] eq "INPUT" && [$iterm isInputSignal]} {
-          if {[is_register $master]} {
-            dict set found [$inst getName] 1
-          } elseif {![$master isBlock]} {
-            foreach output [$inst getITerms] {
-              if {[$output isOutputSignal]} {
-                lappend queue [$output getNet]
-              }
-            }
-          }
-        } elseif {[$bterm getIoType] eq "OUTPUT" && [$iterm isOutputSignal]} {
-          if {[is_register $master]} {
-            dict set found [$inst getName] 1
-          } elseif {[is_repeater $master]} {
-            lappend queue [[$inst findITerm A] getNet]
-          }
-        }
-      }
-    }
-  }
-  set registers {}
-  foreach name [dict keys $found] {
-    set cell [get_cells -quiet $name]
-    if {![llength $cell]} {
-      set cell [get_cells -quiet [string map {\\ ""} $name]]
-    }
-    if {[llength $cell] != 1} {
-      utl::error FLW 894 "eco_limits: register $name is not one cell in the timing graph"
-    }
-    lappend registers $cell
-  }
-  return $registers
-}
-
-proc mean_arrival {registers} {
-  set total 0.0
-  foreach cell $registers {
-    set total [expr {$total + [clock_arrival $cell]}]
-  }
-  expr {$total / [llength $registers]}
-}
+source [file join [file dirname [info script]] port_registers.tcl]
 
 # 1. Port registers outside the window
-# Sign-off's window is 45.45 ps either side of its mean arrival, 541.8 ps
-# at SS on top-24, so it ends at 587.3 ps. The flow's derated SS arrivals
-# are later: the latest register that passed reads 624.1 ps here and the
-# earliest that failed 632.0 ps, and no register stands between. A port
-# register later than ECO_PORT_CEILING, set between the two, loses delay
-# buffers from the fourth round, one at a time, until it is under it. A
-# ceiling of 620 ps (the first try, run top-25) also took them off nine
-# registers that passed, and two of those then missed setup from
-# m_axis_tready by up to 6.2 ps.
-set registers [port_registers]
-if {![llength $registers]} {
-  utl::error FLW 891 "eco_limits: no port register found"
-}
-set mean [mean_arrival $registers]
+# Until top-32 this step took delay buffers off port registers later than a
+# fixed ceiling, set from top-24's arrivals when the ECO rounds had put
+# those buffers in. The flow now puts in none there, and on top-32 the input
+# port's 248 data registers stood 31 to 70 ps past the ceiling with nothing
+# to take off. The window is now set at the clock tree stage, from the early
+# side (port_window.tcl), and this step does the same on the routed
+# parasitics, where the wires have moved the arrivals.
+source [file join [file dirname [info script]] port_window.tcl]
 if {$dry} {
-  set stems {}
-  foreach cell $registers {
-    set stem [regsub -all {\[[0-9]+\]} [regsub {\$.*} [get_full_name $cell] ""] {[]}]
-    dict lappend stems $stem [clock_arrival $cell]
-  }
-  dict for {stem arrivals} $stems {
-    puts [format "eco_limits: port registers %s: %d, %.1f to %.1f ps" $stem [llength $arrivals] \
-      [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals]]
-  }
-}
-set ceiling $::env(ECO_PORT_CEILING)
-set late {}
-foreach cell $registers {
-  set arrival [clock_arrival $cell]
-  if {$arrival > $ceiling} {
-    lappend late [list $cell $arrival]
-  }
-}
-puts [format "eco_limits: %d port registers, mean clock arrival %.1f ps at SS, %d later than %.1f ps" \
-  [llength $registers] $mean [llength $late] $ceiling]
-set removed 0
-foreach item $late {
-  lassign $item cell arrival
-  set name [get_full_name $cell]
-  set iterm [[db_inst $name] findITerm CLK]
-  while {$arrival > $ceiling} {
-    set net [$iterm getNet]
-    set buffer NULL
-    foreach term [$net getITerms] {
-      if {[$term isOutputSignal]} {
-        set buffer [$term getInst]
-      }
-    }
-    if {$buffer eq "NULL"} {
-      utl::error FLW 893 "eco_limits: the clock net of $name has no driver"
-    }
-    if {![string match clk_skew_* [$buffer getName]]} {
-      puts [format "eco_limits: %s stays at %.1f ps with no delay buffer left" $name $arrival]
-      break
-    }
-    if {[llength [$net getITerms]] != 2} {
-      utl::error FLW 892 "eco_limits: delay buffer [$buffer getName] drives more than $name"
-    }
-    set feed [[$buffer findITerm A] getNet]
-    puts [format "eco_limits: %s at %.1f ps loses %s" $name $arrival [$buffer getName]]
-    if {$dry} {
-      break
-    }
-    $iterm disconnect
-    $iterm connect $feed
-    odb::dbInst_destroy $buffer
-    odb::dbNet_destroy $net
-    incr removed
-    sta::delays_invalid
-    set arrival [clock_arrival $cell]
-  }
-}
-puts "eco_limits: $removed delay buffers taken off"
-if {$removed} {
-  puts [format "eco_limits: port registers' mean clock arrival now %.1f ps" [mean_arrival $registers]]
+  port_window_report eco_limits [port_registers]
+} else {
+  port_window_balance eco_limits_port_window $::env(ECO_PORT_SPAN) $::env(ECO_PORT_ROUNDS) \
+    $::env(ECO_PORT_BUFFER) {sta::delays_invalid}
 }
 
 # 2. Far clock sinks
