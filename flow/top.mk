@@ -84,7 +84,8 @@ top_eco_stamp = --inputs $(addprefix $(TOP_RESULTS)/6_final.,odb sdc) flow/commo
   flow/fft_engine/port_window.tcl \
   $(VIEW_FILES) $(PARTITION_DATABASES) $(FLOW_INPUTS) \
   --outputs $(TOP_RESULTS)/7_eco.odb $(TOP_RESULTS)/7_eco.gds \
-  --setting 'threads=$(TOP_THREADS)' 'dont_use=$(TOP_DONT_USE)' 'stage=$(PARTITION_STAGE)'
+  --setting 'threads=$(TOP_THREADS)' 'dont_use=$(TOP_DONT_USE)' 'stage=$(PARTITION_STAGE)' \
+  'last_round=$(ECO_LAST_REROUTE) $(ECO_LAST_TRANSITION)'
 
 fft_engine-final: fft_engine-views
 	@if $(STAGE) fresh fft_engine-final $(top_final_stamp); then :; else \
@@ -92,7 +93,19 @@ fft_engine-final: fft_engine-views
 	  $(TOP_FLOW) finish && \
 	  $(STAGE) done fft_engine-final $(top_final_stamp); fi
 
-# The ECO starts from the routed top and never runs the flow before it. One
+# The ECO runs in two rounds. The first changes the clock network, repairs
+# on the flow's routed parasitics and routes every signal net again from
+# its guides. On top-32 that route left 21 pins past sign-off's 320 ps slew
+# limit (worst 0.3997 ns): the SDFHx1 output of u_crossbar/hold_data[244]
+# read 149 ps after the flow's route and 400 ps once the ECO had added a
+# hold buffer to its net and routed it about a third longer, and the
+# repair's BUFx2 wire repeaters reached 336 to 352 ps. The second round
+# repairs on the first round's extraction, with slew held to 300 ps, makes
+# no clock change, and routes only the nets that it changed.
+ECO_LAST_REROUTE = changed
+ECO_LAST_TRANSITION = 300
+
+# The ECO starts from the routed top and never runs the flow before it. Its first
 # round trims the trunks' delay buffers, moves far clock sinks to a nearer
 # leaf, sizes up the drivers of slow wires, and repairs setup and hold on the
 # routed parasitics. Until run
@@ -101,8 +114,11 @@ fft_engine-final: fft_engine-views
 fft_engine-eco:
 	@test -f $(TOP_RESULTS)/6_final.odb || { echo "eco: fft_engine has no 6_final.odb, run make fft_engine-final first"; exit 1; }
 	@if $(STAGE) fresh fft_engine-eco $(top_eco_stamp); then :; else \
+	  $(TOP_FLOW) -f $(CURDIR)/flow/fft_engine/eco.mk run RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl RUN_LOG_NAME_STEM=7_eco_1 \
+	  ECO_INPUT=6_final ECO_OUTPUT=7_eco_1 ECO_CLOCK_TCL=$(CURDIR)/flow/fft_engine/eco_clock.tcl && \
 	  $(TOP_FLOW) -f $(CURDIR)/flow/fft_engine/eco.mk run RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl RUN_LOG_NAME_STEM=7_eco \
-	  ECO_INPUT=6_final ECO_OUTPUT=7_eco ECO_CLOCK_TCL=$(CURDIR)/flow/fft_engine/eco_clock.tcl && \
+	  ECO_INPUT=7_eco_1 ECO_OUTPUT=7_eco ECO_CLOCK_TCL= ECO_REROUTE=$(ECO_LAST_REROUTE) \
+	  ECO_MAX_TRANSITION=$(ECO_LAST_TRANSITION) && \
 	  $(TOP_FLOW) -f $(CURDIR)/flow/common/eco_gds.mk eco-gds && \
 	  $(STAGE) done fft_engine-eco $(top_eco_stamp); fi
 
