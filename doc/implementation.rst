@@ -462,35 +462,69 @@ drives the gate, where the gate has one. With ``ECO_TRUNKS_DRY`` set, the
 script only reports. Its effect on a routed top of the current flow is not
 yet measured.
 
-The limits step then works in three parts. A port register clocked later
-than ``ECO_PORT_CEILING`` (626 ps, derated SS) loses delay buffers ahead of
-its clock pin one at a time. A clock sink over ``ECO_CLOCK_SLEW`` (65 ps at
-SS) moves to the nearest leaf buffer of its tree. The driver of a net
-within 15 ps of the 320 ps slew limit at SS, the partitions' input pins
-counted, takes up to three larger sizes, and where a cell input stays over,
-the loads over 250 ps get a BUFx4 halfway to them.
+The limits step then works in three parts. The port registers come into
+the skew window from their early side (``port_window.tcl``, below). A
+clock sink over ``ECO_CLOCK_SLEW`` (65 ps at SS) moves to the nearest leaf
+buffer of its tree. The driver of a net within 15 ps of the 320 ps slew
+limit at SS, the partitions' input pins counted, takes up to three larger
+sizes, and where a cell input stays over, the loads over 250 ps get a BUFx4
+halfway to them.
 
-The ceiling comes from sign-off's figures on top-24: its window is
-45.45 ps either side of its mean arrival, 541.8 ps at SS, so it ends at
-587.3 ps, while the flow's derated arrivals read the latest register that
-passed at 624.1 ps and the earliest that failed at 632.0 ps, with none
-between. The delay buffers that the ceiling takes off are those that an
-earlier round put ahead of the output buffer's registers (``clk_skew_*``).
-The flow no longer adds them, so on a new top this part only reports the
-port registers that stand later than the ceiling. Of the 394 nets that the
-step found within 15 ps of the slew limit on top-24, 244 were still over
-305 ps after three sizes, all at the partitions' input pins at the end of
-crossbar wires of 130 to 260 um, which the partitions' views give no
-limit. Sign-off's own pins all came under it on top-26.
+Sign-off holds each register on a port path of the two streams within
+5% of the period (45.45 ps) of their mean clock arrival. Until top-32 the
+limits step took delay buffers off port registers later than a fixed
+ceiling of 626 ps (derated SS), set from top-24's arrivals when earlier
+ECO rounds had put those buffers in (``clk_skew_*``). The flow adds none of
+them now. On top-32 sign-off read 86.3 ps: the input port's data registers
+at the west end stood at 657 to 696 ps after the route and the output
+port's at the east end at 596 to 637 ps. The clock tree stage had read the
+two ends within 44 ps of each other on placement estimates (640.6 to
+684.0 ps). The route took the upper levels of the top's register tree
+37 ps faster to the east and 10 ps slower to the west, above the leaves
+(probe on top-32's clock tree and routed databases).
+
+``port_window.tcl`` therefore delays the early side. Each leaf buffer whose
+port registers all stand more than ``CLOCK_PORT_SPAN`` (40 ps) ahead of the
+latest port register takes one BUFx2 (RVT) on its input per round, up to
+four rounds at the clock tree stage and ``ECO_PORT_ROUNDS`` (six) in the
+ECO. No leaf moves earlier. In the ECO (``eco_port_window.tcl``) the port
+registers also count the two ends of each of the top's three scan chains
+on clk, as sign-off's 521 do, and a register past the 99th percentile of
+the arrivals by more than 5 ps first moves to the nearest leaf within
+40 um that is clocked 10 ps before that percentile. On top-32's routed
+database the two such chain ends in the crossbar (714.2 and 732.3 ps)
+moved 4.9 and 5.7 um, and 528 delay buffers on 207 leaves in three rounds
+then brought the 521 registers from 596.1 to 696.3 ps to 656.3 to 696.3 ps,
+22.1 ps from their mean at most (probe, not routed). The later east side also gives the
+m_axis_tready paths into the output registers more room, and the input
+port's hold paths too, since the port delays count from the mean.
+
+Of the 394 nets that the slew part found within 15 ps of the limit on
+top-24, 244 were still over 305 ps after three sizes, all at the
+partitions' input pins at the end of crossbar wires of 130 to 260 um,
+which the partitions' views give no limit. Sign-off's own pins all came
+under it on top-26.
 
 Up to run top-26 the top's ECO took five rounds (record Closure of the
 top's limits): two of repairs alone, a third that put taps on the riser
 steps, a fourth that delayed the clocks of the output buffer's registers
 and a fifth with the limits step. The clock tree stage now taps the risers
-(Top clock tree) and repair at global route runs again (Top routing), so
-one round remains. Its settings stand in ``flow/fft_engine/eco.mk``, apart
-from the flow's, and ``make fft_engine-eco`` runs again only when the
-routed top, one of its scripts or a setting changed (Content stamps).
+(Top clock tree) and repair at global route runs again (Top routing).
+From top-33 the ECO runs two rounds (``flow/top.mk``):
+
+- The first makes the clock changes above, repairs on the flow's routed
+  parasitics, and routes every signal net again from its guides.
+- The second repairs on the first round's extraction, with slew held to
+  300 ps, makes no clock change, and routes only the nets that it changed.
+  On top-32 the first round's route alone left 21 pins past sign-off's
+  320 ps (worst 0.3997 ns). The SDFHx1 output of
+  ``u_crossbar/hold_data[244]`` read 149 ps after the flow's route and
+  400 ps after the ECO's, once a hold buffer had joined its net and the
+  route had run about a third longer.
+
+The rounds' settings stand in ``flow/fft_engine/eco.mk``, apart from the
+flow's, and ``make fft_engine-eco`` runs again only when the routed top, one
+of its scripts or a setting changed (Content stamps).
 
 Lane partition
 --------------

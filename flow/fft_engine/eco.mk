@@ -22,13 +22,17 @@ export ECO_REROUTE = all
 export ECO_TRUNK_TOLERANCE = 8
 export ECO_TRUNK_DELAY_BUFFER = BUFx2_ASAP7_75t_R
 # Leaves whose port registers all stand over 40 ps ahead of the latest
-# port register at SS take a BUFx2 on their input, up to three rounds
+# port register at SS take a BUFx2 on their input, up to six rounds
 # (port_window.tcl); clock sinks over 65 ps of slew at SS (60 ps at TT) move to
 # the nearest leaf; drivers of nets within 15 ps of the 320 ps slew limit at
 # SS are sized up, and where a cell input stays over, its loads over 250 ps
 # get a BUFx4 (flow/fft_engine/eco_limits.tcl gives the reasons)
 export ECO_PORT_SPAN = 40
-export ECO_PORT_ROUNDS = 3
+export ECO_PORT_ROUNDS = 6
+# Port registers past the 99th percentile of their arrivals by more than
+# 5 ps move first to an earlier leaf within 40 um (eco_port_window.tcl)
+export ECO_PORT_LATE = 99
+export ECO_PORT_REACH = 40
 export ECO_PORT_BUFFER = BUFx2_ASAP7_75t_R
 export ECO_CLOCK_SLEW = 65
 export ECO_SLEW_LIMIT = 320

@@ -27,13 +27,14 @@ source [file join [file dirname [info script]] port_registers.tcl]
 # port's 248 data registers stood 31 to 70 ps past the ceiling with nothing
 # to take off. The window is now set at the clock tree stage, from the early
 # side (port_window.tcl), and this step does the same on the routed
-# parasitics, where the wires have moved the arrivals.
-source [file join [file dirname [info script]] port_window.tcl]
+# parasitics, where the wires have moved the arrivals, after it has moved
+# the latest few to earlier leaves (eco_port_window.tcl).
+source [file join [file dirname [info script]] eco_port_window.tcl]
 if {$dry} {
   port_window_report eco_limits [port_registers]
 } else {
-  port_window_balance eco_limits_port_window $::env(ECO_PORT_SPAN) $::env(ECO_PORT_ROUNDS) \
-    $::env(ECO_PORT_BUFFER) {sta::delays_invalid}
+  eco_port_window eco_limits_port_window $::env(ECO_PORT_SPAN) $::env(ECO_PORT_ROUNDS) \
+    $::env(ECO_PORT_BUFFER) {sta::delays_invalid} $::env(ECO_PORT_LATE) $::env(ECO_PORT_REACH)
 }
 
 # 2. Far clock sinks
