@@ -81,11 +81,11 @@ top_final_stamp = --inputs 'rtl/*.sv' designs/fft_engine.json 'constraints/fft_e
   --setting 'threads=$(TOP_THREADS)' 'dont_use=$(TOP_DONT_USE)' 'stage=$(PARTITION_STAGE)'
 top_eco_stamp = --inputs $(addprefix $(TOP_RESULTS)/6_final.,odb sdc) flow/common/eco.tcl flow/common/eco_gds.mk \
   flow/fft_engine/eco.mk flow/fft_engine/eco_clock.tcl flow/fft_engine/eco_trunks.tcl flow/fft_engine/eco_limits.tcl flow/fft_engine/eco_leftover.tcl flow/fft_engine/eco_trunk_rule.tcl flow/fft_engine/port_registers.tcl \
-  flow/fft_engine/port_window.tcl flow/fft_engine/eco_port_window.tcl \
+  flow/fft_engine/port_window.tcl flow/fft_engine/eco_port_window.tcl flow/fft_engine/eco_round.sdc \
   $(VIEW_FILES) $(PARTITION_DATABASES) $(FLOW_INPUTS) \
   --outputs $(TOP_RESULTS)/7_eco.odb $(TOP_RESULTS)/7_eco.gds \
   --setting 'threads=$(TOP_THREADS)' 'dont_use=$(TOP_DONT_USE)' 'stage=$(PARTITION_STAGE)' \
-  'last_round=$(ECO_LAST_REROUTE) $(ECO_LAST_TRANSITION)'
+  'last_round=$(ECO_LAST_REROUTE)'
 
 fft_engine-final: fft_engine-views
 	@if $(STAGE) fresh fft_engine-final $(top_final_stamp); then :; else \
@@ -100,10 +100,10 @@ fft_engine-final: fft_engine-views
 # read 149 ps after the flow's route and 400 ps once the ECO had added a
 # hold buffer to its net and routed it about a third longer, and the
 # repair's BUFx2 wire repeaters reached 336 to 352 ps. The second round
-# repairs on the first round's extraction, with slew held to 300 ps, makes
-# no clock change, and routes only the nets that it changed.
+# repairs on the first round's extraction, with slew held to 300 ps
+# (flow/fft_engine/eco_round.sdc), makes no clock change, and routes only
+# the nets that it changed.
 ECO_LAST_REROUTE = changed
-ECO_LAST_TRANSITION = 300
 
 # The ECO starts from the routed top and never runs the flow before it. Its first
 # round trims the trunks' delay buffers, moves far clock sinks to a nearer
@@ -118,7 +118,7 @@ fft_engine-eco:
 	  ECO_INPUT=6_final ECO_OUTPUT=7_eco_1 ECO_CLOCK_TCL=$(CURDIR)/flow/fft_engine/eco_clock.tcl && \
 	  $(TOP_FLOW) -f $(CURDIR)/flow/fft_engine/eco.mk run RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl RUN_LOG_NAME_STEM=7_eco \
 	  ECO_INPUT=7_eco_1 ECO_OUTPUT=7_eco ECO_CLOCK_TCL= ECO_REROUTE=$(ECO_LAST_REROUTE) \
-	  ECO_MAX_TRANSITION=$(ECO_LAST_TRANSITION) && \
+	  FLOW_SDC_FILE=flow/fft_engine/eco_round.sdc && \
 	  $(TOP_FLOW) -f $(CURDIR)/flow/common/eco_gds.mk eco-gds && \
 	  $(STAGE) done fft_engine-eco $(top_eco_stamp); fi
 

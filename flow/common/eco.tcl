@@ -42,17 +42,6 @@ set_propagated_clock [all_clocks]
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_dont_use $::env(DONT_USE_CELLS)
 
-# A round may repair slew to a limit of its own
-# The top's second round repairs the pins that its first round's route left
-# near sign-off's 320 ps, and leaves alone those that pass sign-off but
-# not the flow's 200 ps aim (flow/fft_engine/eco.mk). The stage's SDC is
-# written with the flow's own limit.
-set round_transition [expr {[info exists ::env(ECO_MAX_TRANSITION)] ? $::env(ECO_MAX_TRANSITION) : ""}]
-if {$round_transition ne ""} {
-  set_max_transition $round_transition [current_design]
-  puts "eco: slew repaired to $round_transition ps in this round"
-}
-
 proc picoseconds {seconds} {
   format %.1f [expr {$seconds * 1e12}]
 }
@@ -445,10 +434,6 @@ check_placement
 global_connect
 
 # Write the stage
-if {$round_transition ne ""} {
-  read_sdc $::env(FLOW_SDC_FILE)
-  set_propagated_clock [all_clocks]
-}
 write_db $results/$output.odb
 write_sdc -no_timestamp $results/$output.sdc
 source $::env(SCRIPTS_DIR)/deleteRoutingObstructions.tcl
