@@ -486,8 +486,10 @@ two ends within 44 ps of each other on placement estimates (640.6 to
 ``port_window.tcl`` therefore delays the early side. Each leaf buffer whose
 port registers all stand more than ``CLOCK_PORT_SPAN`` (40 ps) ahead of the
 latest port register takes one BUFx2 (RVT) on its input per round, up to
-four rounds at the clock tree stage and ``ECO_PORT_ROUNDS`` (six) in the
-ECO. No leaf moves earlier. In the ECO (``eco_port_window.tcl``) the port
+``ECO_PORT_ROUNDS`` (six) rounds, on the routed parasitics. No leaf moves
+earlier. The clock tree stage of top-33 ran the same step on placement
+estimates, where the port registers stood within 17.7 ps of their mean,
+and it changed nothing there; the flow no longer runs it. In the ECO (``eco_port_window.tcl``) the port
 registers also count the two ends of each of the top's three scan chains
 on clk, as sign-off's 521 do, and a register past the 99th percentile of
 the arrivals by more than 5 ps first moves to the nearest leaf within

@@ -9,6 +9,10 @@ fft_split_THREADS ?= 4
 # so that its repairs see the wires of the nets that the first one made.
 fft_lane_ECO_ROUNDS ?= 2
 fft_split_ECO_ROUNDS ?= 2
+# The split ends with a threshold round that moves no cell and no wire
+# (flow/common/eco_vt_round.tcl): its two repair rounds write 7_eco_1 and
+# 7_eco_2, and the threshold round 7_eco.
+fft_split_ECO_VT_ROUND ?= 1
 
 # Cells kept out of synthesis and repair
 # DFFHQx4 has no scan twin, and clock gates come only from the RTL wrapper.
@@ -44,14 +48,18 @@ final_stamp = --inputs 'rtl/*.sv' designs/$(1).json 'constraints/$(1)*.sdc' flow
 # the databases that they come from instead.
 eco_stamp = --inputs $(call partition_results,$(1))/6_final.odb \
   $(call partition_results,$(1))/6_final.sdc flow/common/eco.tcl flow/common/eco.mk $(wildcard flow/$(1)/eco.mk flow/$(1)/eco_clock.tcl) flow/common/eco_gds.mk \
-  $(FLOW_INPUTS) \
+  $(if $($(1)_ECO_VT_ROUND),flow/common/eco_vt_round.tcl) $(FLOW_INPUTS) \
   --outputs $(call partition_results,$(1))/7_eco.odb $(call partition_results,$(1))/7_eco.gds \
-  --setting 'threads=$($(1)_THREADS)' 'dont_use=$(PARTITION_DONT_USE)' 'rounds=$($(1)_ECO_ROUNDS)'
+  --setting 'threads=$($(1)_THREADS)' 'dont_use=$(PARTITION_DONT_USE)' 'rounds=$($(1)_ECO_ROUNDS)' \
+  $(if $($(1)_ECO_VT_ROUND),'threshold_round=1')
 
 # One ECO round from stage $(2) to stage $(3)
 eco_round = $(call partition_flow,$(1)) -f $(CURDIR)/flow/common/eco.mk $(addprefix -f $(CURDIR)/,$(wildcard flow/$(1)/eco.mk)) \
   run RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl RUN_LOG_NAME_STEM=$(3) ECO_INPUT=$(2) ECO_OUTPUT=$(3)
-eco_rounds = $(if $(filter 2,$($(1)_ECO_ROUNDS)),$(call eco_round,$(1),6_final,7_eco_1) && $(call eco_round,$(1),7_eco_1,7_eco),$(call eco_round,$(1),6_final,7_eco))
+eco_repairs = $(if $(filter 2,$($(1)_ECO_ROUNDS)),$(call eco_round,$(1),6_final,7_eco_1) && $(call eco_round,$(1),7_eco_1,$(2)),$(call eco_round,$(1),6_final,$(2)))
+vt_round = $(call partition_flow,$(1)) -f $(CURDIR)/flow/common/eco.mk $(addprefix -f $(CURDIR)/,$(wildcard flow/$(1)/eco.mk)) \
+  run RUN_SCRIPT=$(CURDIR)/flow/common/eco_vt_round.tcl RUN_LOG_NAME_STEM=7_eco ECO_INPUT=$(2) ECO_OUTPUT=7_eco
+eco_rounds = $(if $($(1)_ECO_VT_ROUND),$(call eco_repairs,$(1),7_eco_2) && $(call vt_round,$(1),7_eco_2),$(call eco_repairs,$(1),7_eco))
 
 define partition_targets
 .PHONY: $(1)-synth $(1)-floorplan $(1)-place $(1)-cts $(1)-route $(1)-final $(1)-eco $(1)-timing $(1)-early $(1)-clean

@@ -169,19 +169,6 @@ if {[info exists ::env(CLOCK_INSERTION_TARGET)]} {
   }
 }
 
-# Bring the port registers into sign-off's window
-# A level that names a port window script delays the leaves of its early
-# port registers here, before the trunks take the top's mean (the top's
-# port_window.tcl gives the reasons).
-if {[info exists ::env(CLOCK_PORT_WINDOW_TCL)]} {
-  source $::env(CLOCK_PORT_WINDOW_TCL)
-  port_window_balance cts_post_port_window $::env(CLOCK_PORT_SPAN) $::env(CLOCK_PORT_ROUNDS) \
-    $::env(CLOCK_PORT_BUFFER) {estimate_parasitics -placement}
-  read_sdc $::env(FLOW_SDC_FILE)
-  set_propagated_clock [all_clocks]
-  estimate_parasitics -placement
-}
-
 # Build the root gates' trunks at the top
 if {[info exists ::env(CLOCK_TRUNKS_TCL)]} {
   source $::env(CLOCK_TRUNKS_TCL)

@@ -106,14 +106,6 @@ export CLOCK_RISER_TAP_BUFFER = BUFx4_ASAP7_75t_L
 export CLOCK_RISER_TAP_FLOPS = 6
 export CLOCK_RISER_TAP_SPAN = 30
 
-# Delay the leaves of the early port registers until the port registers span
-# about 40 ps at SS, so that each stands within sign-off's 45.45 ps of their
-# mean (port_window.tcl). One BUFx2 ahead of a leaf adds about 14 ps.
-export CLOCK_PORT_WINDOW_TCL = flow/fft_engine/port_window.tcl
-export CLOCK_PORT_SPAN = 40
-export CLOCK_PORT_ROUNDS = 4
-export CLOCK_PORT_BUFFER = BUFx2_ASAP7_75t_R
-
 # Repeat each root gate's trunk every 100 um and delay the gate until its
 # partition's registers meet the top's mean arrival at SS.
 export CLOCK_TRUNKS_TCL = flow/fft_engine/trunks.tcl

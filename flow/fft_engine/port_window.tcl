@@ -13,6 +13,10 @@
 # gets a delay buffer on its input, one per round and up to `rounds` rounds,
 # so that the port registers come to span about `span` ps and their mean moves
 # towards the late side. Only leaves move later; no clock gets earlier.
+# The top's ECO runs it on the routed parasitics (eco_port_window.tcl). At
+# the clock tree stage of top-33 the port registers stood within 17.7 ps of
+# their mean on placement estimates, and the step changed nothing there, so
+# the flow no longer runs it.
 # `refresh` is the command that brings the timer up to date after a change.
 
 source [file join [file dirname [info script]] port_registers.tcl]

@@ -20,3 +20,9 @@ export ECO_CLOCK_TCL = $(CURDIR)/flow/fft_split/eco_clock.tcl
 export ECO_CLOCK_GAIN = 0.5
 export ECO_CLOCK_PATHS = 200
 export ECO_CLOCK_ROUNDS = 6
+# The threshold round after the repairs (flow/common/eco_vt_round.tcl): up
+# to three of the slowest stages on each path under 2 ps, while the SLVT
+# share stays at or under the 28% limit.
+export ECO_VT_MARGIN = 2
+export ECO_VT_CELLS = 3
+export ECO_VT_SLVT_MAX = 28
