@@ -516,8 +516,10 @@ From top-33 the ECO runs two rounds (``flow/top.mk``):
 
 - The first makes the clock changes above, repairs on the flow's routed
   parasitics, and routes every signal net again from its guides.
-- The second repairs on the first round's extraction, with slew held to
-  300 ps, makes no clock change, and routes only the nets that it changed.
+- The second makes the same clock steps again on the first round's
+  extraction, where the whole-top route has drawn the clock tree anew,
+  repairs with slew held to 300 ps, and routes only the nets that it
+  changed, so that the clock wires that it timed stay.
   On top-32 the first round's route alone left 21 pins past sign-off's
   320 ps (worst 0.3997 ns). The SDFHx1 output of
   ``u_crossbar/hold_data[244]`` read 149 ps after the flow's route and

@@ -84,7 +84,7 @@ top_eco_stamp = --inputs $(addprefix $(TOP_RESULTS)/6_final.,odb sdc) flow/commo
   $(VIEW_FILES) $(PARTITION_DATABASES) $(FLOW_INPUTS) \
   --outputs $(TOP_RESULTS)/7_eco.odb $(TOP_RESULTS)/7_eco.gds \
   --setting 'threads=$(TOP_THREADS)' 'dont_use=$(TOP_DONT_USE)' 'stage=$(PARTITION_STAGE)' \
-  'last_round=$(ECO_LAST_REROUTE)'
+  'last_round=$(ECO_LAST_REROUTE) clock steps'
 
 fft_engine-final: fft_engine-views
 	@if $(STAGE) fresh fft_engine-final $(top_final_stamp); then :; else \
@@ -99,9 +99,10 @@ fft_engine-final: fft_engine-views
 # read 149 ps after the flow's route and 400 ps once the ECO had added a
 # hold buffer to its net and routed it about a third longer, and the
 # repair's BUFx2 wire repeaters reached 336 to 352 ps. The second round
-# repairs on the first round's extraction, with slew held to 300 ps
-# (flow/fft_engine/eco_round.sdc), makes no clock change, and routes only
-# the nets that it changed.
+# makes the same clock steps again on the first round's extraction, where
+# the whole-top route has drawn the clock tree's wires anew, repairs with
+# slew held to 300 ps (flow/fft_engine/eco_round.sdc), and routes only the
+# nets that it changed, so that the clock wires that it timed stay.
 ECO_LAST_REROUTE = changed
 
 # The ECO starts from the routed top and never runs the flow before it. Its first
@@ -116,7 +117,7 @@ fft_engine-eco:
 	  $(TOP_FLOW) -f $(CURDIR)/flow/fft_engine/eco.mk run RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl RUN_LOG_NAME_STEM=7_eco_1 \
 	  ECO_INPUT=6_final ECO_OUTPUT=7_eco_1 ECO_CLOCK_TCL=$(CURDIR)/flow/fft_engine/eco_clock.tcl && \
 	  $(TOP_FLOW) -f $(CURDIR)/flow/fft_engine/eco.mk run RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl RUN_LOG_NAME_STEM=7_eco \
-	  ECO_INPUT=7_eco_1 ECO_OUTPUT=7_eco ECO_CLOCK_TCL= ECO_REROUTE=$(ECO_LAST_REROUTE) \
+	  ECO_INPUT=7_eco_1 ECO_OUTPUT=7_eco ECO_CLOCK_TCL=$(CURDIR)/flow/fft_engine/eco_clock.tcl ECO_REROUTE=$(ECO_LAST_REROUTE) \
 	  FLOW_SDC_FILE=flow/fft_engine/eco_round.sdc && \
 	  $(TOP_FLOW) -f $(CURDIR)/flow/common/eco_gds.mk eco-gds && \
 	  $(STAGE) done fft_engine-eco $(top_eco_stamp); fi
