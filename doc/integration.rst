@@ -284,7 +284,7 @@ Current figures
 Refresh this table from the runs named in its last column when a run
 replaces them. Top figures are from run top-26, on the old partitions and
 outlines, since no top at the redrawn outlines has been signed off; the
-partitions' are from runs lane-14 and split-13, at their redrawn outlines,
+partitions' are from runs lane-14 and split-15, at their redrawn outlines,
 and stepping B's from the respin of top-24 and the estimate on top-32's
 routed top. Run top-32, the first top routed at the redrawn outline
 (517.536 x 319.14 um), fails sign-off (README, and record The top's supply
@@ -298,7 +298,7 @@ die size                            531.36 x 332.10 um                          
 partition origins (R0)              u_lane0 (17.616, 83.700), u_lane1 (123.936,     top-26
                                     83.700), u_lane2 (230.256, 83.700), u_lane3
                                     (336.624, 83.700), u_split (442.944, 83.700)
-partition outlines                  lane 93.528 x 234.36 um, split 67.932 x         lane-14, split-13
+partition outlines                  lane 93.528 x 234.36 um, split 67.932 x         lane-14, split-15
                                     234.36 um
 input stream pins                   x = 0, y 30.05 to 54.84 um                      top-26
 output stream pins                  x = 531.36, y 29.95 to 54.74 um                 top-26
@@ -309,7 +309,7 @@ clk mean arrival at registers       SS 540.9 ps, TT 409.2 ps, FF 333.6 ps       
 reg_clk mean arrival at registers   SS 68.2 ps, TT 49.5 ps, FF 39.1 ps              top-26, handoff
 port skew                           43.5 ps against 45.45 ps                        top-26 sign-off
 setup slack at SS                   top +5.0 ps (top-26), lane +4.4 ps, split       sign-off
-                                    -4.3 ps (open)
+                                    +2.9 ps (split-15)
 hold slack at FF                    top +11.2 ps (top-26), lane +11.6 ps, split     sign-off
                                     +11.2 ps
 flat timing over all levels         setup -39.4 ps at SS, hold +2.7 ps at FF        top-26, flat_timing
@@ -319,7 +319,7 @@ scan chain lengths (flops)          lanes 1,039 to 1,040, split 575 to 576, top 
 stepping B chain change             scan_in[20] grows from 2,396 to 2,397 flops     respin of top-24
 static drop, top                    VDD 1.43%, VSS 1.66% (top's own cells)          top-26 sign-off
 static drop, top with partitions    VDD 1.33%, VSS 1.62% (bump footprints)          top-19, own run
-static drop, partitions             lane 0.45%, split 0.29%                         lane-14, split-13
+static drop, partitions             lane 0.45%, split 0.29%                         lane-14, split-15
 power (workload, TT)                403.1 mW, idle 12.27% of full load              top-26
 spares                              lane 1,512, split 1,260, top 1,848 (ties        spare map
                                     aside); stepping B uses 12 of the top's
@@ -340,9 +340,11 @@ The block is not signed off, and these items stand open:
   must be made again from the current stepping A before its views can be
   handed over.
 * The partitions are rebuilt at the outlines locked at RTL freeze (lane
-  93.528 x 234.36 um, signed off; split 67.932 x 234.36 um, setup open),
+  93.528 x 234.36 um, and split 67.932 x 234.36 um, both signed off),
   and the top at 517.536 x 319.14 um (run top-32) fails sign-off on setup,
-  hold, slew, port skew and the VSS drop. Every figure in Current figures
+  hold, slew, port skew and the VSS drop. Run top-33 works on each of
+  those causes and has no sign-off yet; it is built on split-13's views,
+  and the split signs off as split-15. Every figure in Current figures
   changes once a top at the new outline signs off, and its views are
   handed over only then.
 * The top's database has not been rebuilt from a clean checkout.

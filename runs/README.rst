@@ -79,6 +79,8 @@ top        top-31    routed ECO          -44.5     -551.9    +8.9       n/a     
 fft_lane   lane-15   clean rebuild, ECO  +4.4      0         +11.9      0             0        53.7%        93.5 x 234.4
 fft_split  split-14  routed ECO          -20.0     -163.8    +11.9      n/a           0        n/a          67.9 x 234.4
 top        top-32    routed ECO          -97.0     -456.0    -1.4       0             1        n/a          517.5 x 319.1
+fft_split  split-15  ECO, signoff        +2.9      0         +11.2      0             0        55.5%        67.9 x 234.4
+top        top-33    routed ECO round 1  -56.8     -219.4    -3.5       0             0        n/a          517.5 x 319.1
 =========  ========  ==================  ========  ========  =========  ============  =======  ===========  =============
 
 lane-10's and lane-13's rows are sign-off's, lane-11's and lane-12's their
@@ -103,7 +105,11 @@ lane-14's byte for byte, so lane-14's sign-off stands for it. split-14's
 is its ECO stage's own extraction after its second round, in a scratch
 folder. top-32's is its ECO stage's own extraction after the whole top's
 second route; overflow is its flow's global route, DRC the ECO route's
-count (its flow's own route left 6).
+count (its flow's own route left 6). split-15's row is sign-off's; its
+flow database is split-13's, and its two repair rounds gave split-13's
+databases byte for byte before its threshold round.
+top-33's row is its first ECO round's own extraction after the whole top's
+route; its second round had not finished when the row was written.
 Rows lane-8 and split-8 are sign-off's figures on the ECO stage (lane run 7
 and split run 7 of the ECO script as committed; lane-9 and split-9 rebuilt
 them from a clean checkout byte for byte, so they carry their figures);
@@ -151,6 +157,9 @@ Records
 * ``routed_top.rst``: split-13, top-30's second and third
   detailed routes and top-31, the split's clock buffer step, the
   router's stubborn tiles and the top's leftover violations.
+* ``top_window.rst``: top-33 and split-15, the port register window on the
+  routed top, the top's ECO in two rounds, and the split's threshold round
+  that moves no cell and no wire.
 * ``top_mesh.rst``: top-32, lane-15 and split-14, the top's M5 and M6
   supply straps, the trunk rule's widths against the kit's deck, the ECO's
   route of the whole top, the lane's rebuild and the split's wider

@@ -49,8 +49,8 @@ fft_split,excepted_endpoints,0
 fft_split,exceptions,3
 fft_split,hold_slack_ns,0.011179
 fft_split,period_ns,0.909
-fft_split,power_mw,41.0594
-fft_split,setup_slack_ns,-0.004258
+fft_split,power_mw,41.0603
+fft_split,setup_slack_ns,0.002877
 fft_split,synth_cells,45165
 fft_split,timed_endpoints,10546
 fft_split,wire_length_um,270441

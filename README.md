@@ -20,12 +20,12 @@ one planned insertion delay, and the top's flow balances its register tree
 and the five root-gate trunks both ways, taps the channel risers at the
 clock tree stage, repairs at global route, and closes in one ECO round.
 
-Where the redrawn levels stand (runs lane-14, split-13 and top-32; the
-lane's flow at commit 2136593, its ECO rounds at c6ec7f4 and its sign-off
-at e1b2e80, rebuilt byte for byte at f5ad969 by run lane-15; split-13's
-flow at 1e7fdab, its ECO rounds at 9e521ed and its sign-off at a3a25ce;
-top-32's flow at f5ad969, its ECO stage at 0af5147 and its sign-off at
-0af5147):
+Where the redrawn levels stand (runs lane-14, split-15, top-32 and
+top-33; the lane's flow at commit 2136593, its ECO rounds at c6ec7f4 and
+its sign-off at e1b2e80, rebuilt byte for byte at f5ad969 by run lane-15;
+split-15's flow is split-13's at 1e7fdab, its ECO stage at 9a93f82 and its
+sign-off at 064b7c4; top-32's flow at f5ad969, its ECO stage and sign-off
+at 0af5147; top-33's flow at c1938f3 and its ECO stage at 909c769):
 
 - fft_lane, 93.528 x 234.36 um, routes at 53.7% utilization and is
   **signed off** at its outline: run lane-14 gives SIGNOFF PASS, with
@@ -34,43 +34,36 @@ top-32's flow at f5ad969, its ECO stage at 0af5147 and its sign-off at
   same databases byte for byte. Its clock skew, 51.3 ps, is over the 50 ps
   that the plan allows inside a partition, which sign-off does not judge
   (pending partition_skew).
-- fft_split, 67.932 x 234.36 um, routes at 55.5%, over the 53% to 54%
-  band, and is not signed off. Run split-13 leaves -4.3 ps on 7 endpoints
-  after its two ECO rounds; sign-off gives SIGNOFF OPEN with 27 checks
-  passed and setup open. A fifth attempt, split-14 with a 25 ps ECO setup
-  margin, repaired further and routed worse (-20.0 ps): the more cells the
-  repair sizes up, the more the route takes back. Its clock skew, 66.6 ps,
-  is over the plan's 50 ps (pending partition_skew).
+- fft_split, 67.932 x 234.36 um, is **signed off** at its outline: run
+  split-15 gives SIGNOFF PASS, also with `--release` (29 checks passed),
+  with setup +2.9 ps at SS and hold +11.2 ps at FF. Its two repair rounds
+  rebuilt split-13's databases byte for byte, and a new threshold round,
+  which moves no cell and no wire, swapped 22 cells on the worst paths to
+  SLVT (setup -4.3 to +2.9 ps, SLVT 27.37% to 27.41%). It routes at 55.5%,
+  over the floorplan check's 53% to 54% band (pending
+  split_utilization), and its clock skew, 66.6 ps, is over the plan's
+  50 ps (pending partition_skew); sign-off judges neither. split-15 ran in
+  a scratch folder; `make` at this commit runs the split's ECO stage again
+  in build/ and gives the same databases, since its two repair rounds
+  repeat split-13's byte for byte.
 - fft_engine, 517.536 x 319.14 um (1.622:1, inside the 165,300 um2
-  goal), is routed at its outline and judged by a full sign-off run for
-  the first time, and **fails** it. Run top-32's top has M5 and M6 straps
-  under its M7 straps, so that no supply stack runs from M2 straight to
-  M7: its flow's detailed route ended at 6 violations (top-30: 44), and
-  the route's memory-hungry stubborn tiles iteration stayed at 15.6 GB. Its
-  ECO stage, on the final partition views, started at -2.2 ps and
-  repaired to +10.8 ps setup and +12.0 ps hold at FF, then gave the trunk
-  rule widths that the kit's deck allows (M4.W.3 to M7.W.3 break even
-  multiples of the minimum) and routed the whole top again from its
-  guides, to 1 violation. The trunks, drawn again with M4 at its minimum
-  width after the trim had balanced them, came 24 to 32 ps later at
-  lanes 2 and 3 and the split. Sign-off of top-32 gives SIGNOFF FAIL with
-  23 checks passed: setup -97.0 ps at SS on 13 of 16,169 endpoints (the
-  crossbar's out_tag into pair_in_data), hold -1.4 ps at FF on one
-  endpoint, 21 pins over the 0.32 ns slew limit (worst 0.3997 ns, behind
-  the crossbar's hold_data registers), port skew 86.3 ps against
-  45.45 ps, the VSS drop 2.69% against 2% on the strip's top row, and one
-  M3 spacing violation in the router's check; `levels` fails on the
-  split's release report and `record` on figures that top-26 recorded.
-  DRC (333 of the 1,664 windows), LVS, power and every other check pass.
-  On top-32 every item of the top in the floorplan check passes (the
-  control cluster at 117 um), and so do SLVT (16.3%), spares (2.60%, 23.5
-  um reach), four-state reset, respin readiness (each spare group within
-  1.0 um) and stepping B's enable estimate (+68.2 ps at SS). Flat timing
-  over all levels fails: setup -97.0 ps at SS in function mode, hold -2.6 ps at
-  FF, and the core clock skew 143.1 ps at SS and 128.5 ps at FF against
-  100 ps. Scan shift passes through all 24 chains of top-32 on the
-  routed netlists of every level, and idle power reads 11.93% of full
-  load (22.56 against 189.06 mW of standard cells, banks left out).
+  goal), is routed at its outline and is **not signed off**. Run top-32's sign-off (commit 0af5147) gave SIGNOFF FAIL with 23 checks
+  passed: setup -97.0 ps, hold -1.4 ps at FF, 21 pins over the 0.32 ns
+  slew limit, port skew 86.3 ps against 45.45 ps, the VSS drop 2.69%
+  against 2%, one M3 spacing violation, and `levels` on the split's
+  release report (record The top's supply mesh). Run top-33 rebuilds the
+  top with the causes of those misses worked on: M5 and M6 straps every
+  5.4 um with a 0.5 um halo (the top's own placed drop 0.46% on VDD and
+  0.52% on VSS), the trunk rule's deck-legal widths from the clock tree
+  stage, a port register window on the routed parasitics, and a second
+  ECO round that routes only the nets that it changes. Its flow routed to
+  no violation, and its first ECO round routed the whole top to none, with
+  the port registers within 21.6 ps of their mean.
+  Its second ECO round repaired to +12.3 ps setup and +12.0 ps hold at FF
+  and was still routing the nets that it changed when this was written;
+  top-33 has no sign-off yet (record The port window).
+  top-33 is built on split-13's views, so the top is built again on
+  split-15's before it can pass `levels`.
 
 `make ci` passes on a clean clone with an empty HOME in 14 minutes (commits
 db8ddb7 and 989d56b), in 32.8 minutes on commit 661c193, where the lane's
@@ -80,9 +73,10 @@ minutes (751 s) in the CI run of the landing at commit 1e7fdab, and in
 item stands in signoff/pending, and a level with an open item is not
 signed off.
 
-`signoff run --release` (commit a3a25ce): fft_lane gives SIGNOFF PASS with
-29 checks passed; fft_split fails on its open setup (28 passed); the top
-has not been run with `--release`, since its plain sign-off fails.
+`signoff run --release`: fft_lane gives SIGNOFF PASS with 29 checks
+passed (commit a3a25ce), and fft_split SIGNOFF PASS with 29 passed on run
+split-15 (commit 064b7c4). The top has not been run with `--release`,
+since its plain sign-off fails.
 
 **RTL freeze** is declared at commit 178c044 (specification, section RTL freeze).
 Stepping A now places a spare group within 10 um of each root gate's enable
@@ -101,11 +95,11 @@ top's figures above come from the commits named for top-32.
 
 Figures name their run (runs/README.rst). The redrawn partitions are runs
 lane-14 (lane flow at commit 2136593, ECO rounds at c6ec7f4, sign-off at
-e1b2e80) and split-13 (flow at 1e7fdab, ECO rounds at 9e521ed, sign-off at
-a3a25ce). The top's are run top-32 at the new outline (flow at f5ad969,
-ECO stage at 0af5147, sign-off and own checks at 0af5147), which fails
-sign-off; the integration guide's figures stay top-26's until a top at the
-new outline signs off.
+e1b2e80) and split-15 (split-13's flow at 1e7fdab, ECO stage at 9a93f82,
+sign-off at 064b7c4). The top's are run top-32 at the new outline (flow at
+f5ad969, ECO stage at 0af5147, sign-off and own checks at 0af5147), which
+fails sign-off, and run top-33 where named (its flow and first ECO round). The integration
+guide's figures stay top-26's until a top at the new outline signs off.
 Bank timing rests on the kit's typical-only bank view, so paths through the
 banks are estimates.
 
@@ -113,20 +107,20 @@ banks are estimates.
 |---|---|---|---|
 | column interval | at most 4,608 cycles | 4,608 | signoff bench, test=workload |
 | head of column | stepping A first beat at E + 3 on an idle engine, stepping B at E + 2 | 3 cycles, and 2 in stepping B | bench test=head, make eco-rtl |
-| core clock at SS | 0.909 ns, no negative slack | lane-14 +4.4 ps (sign-off); split-13 -4.3 ps on 7 endpoints (sign-off, open); top-32 -97.0 ps on 13 endpoints (sign-off, fails); flat over all levels on top-32 -97.0 ps (the crossbar's out_tag into pair_in_data) | signoff slack; flat_timing.sh |
-| hold at FF | no negative slack | lane-14 +11.6 ps; split-13 +11.2 ps; top-32 -1.4 ps on one endpoint (fails); flat on top-32 -2.6 ps | signoff slack; flat_timing.sh |
+| core clock at SS | 0.909 ns, no negative slack | lane-14 +4.4 ps (sign-off); split-15 +2.9 ps (sign-off); top-32 -97.0 ps on 13 endpoints (sign-off, fails); flat over all levels on top-32 -97.0 ps (the crossbar's out_tag into pair_in_data) | signoff slack; flat_timing.sh |
+| hold at FF | no negative slack | lane-14 +11.6 ps; split-15 +11.2 ps; top-32 -1.4 ps on one endpoint (fails); flat on top-32 -2.6 ps | signoff slack; flat_timing.sh |
 | scan shift at 100 MHz | timed | shift mode setup +4,643 ps on lane-14; all 24 chains of top-32 shift in simulation on the routed netlists (2,653 cycles) | signoff slack (shift), scan_shift.py |
-| SLVT share | at most 28% a level | lane-14 26.9%; split-13 27.4%; top-32 16.3% | slvt_share.py |
-| partition utilization | 54% (the floorplan check holds 53% to 54%) | lane-14 53.7% routed (every floorplan item passes); split-13 55.5% (open, every other floorplan item passes) | check_floorplan.py |
+| SLVT share | at most 28% a level | lane-14 26.9%; split-15 27.4%; top-32 16.3% | slvt_share.py |
+| partition utilization | 54% (the floorplan check holds 53% to 54%) | lane-14 53.7% routed (every floorplan item passes); split-15 55.5% (open, every other floorplan item passes) | check_floorplan.py |
 | die area | at most 21,920 (lane), 15,930 (split), 165,300 um2 (top) | lane 21,919 um2, split 15,921 um2; top 165,170 um2 (517.536 x 319.14 um, top-32) | signoff goals |
 | top shape | 1.6:1, channels at most 12 um | 1.622:1 within the check's 3%, channels 10.01 um, the control cluster 117 um (top-32) | floorplan check |
 | pin sides | input west, output east, register port and clocks south | every port on its edge (top-32) | floorplan check |
-| routing layers | partitions M1-M6, top M1-M7 | signal wires within M2-M6 on lane-14 and split-13 | floorplan check |
-| static IR drop | 3% (2% top, 1% partition) | lane-14 0.45%; split-13 0.29%; top-32 VSS 2.69% against the top's 2% (fails; the strip's top row, which the M5 straps miss at the partitions' 1.0 um halo), VDD within it, with each partition's own power at its instance | signoff ir |
-| skew | within 100 ps over the core domain, 50 ps in a partition | lane-14 51.3 ps and split-13 66.6 ps (open), port skew 27.7 ps (lane-14) and 21.6 ps (split-13); top-32 port skew 86.3 ps against 45.45 ps (fails); flat on top-32 143.1 ps at SS and 128.5 ps at FF (open) | signoff clocks, flat_timing.sh |
+| routing layers | partitions M1-M6, top M1-M7 | signal wires within M2-M6 on lane-14 and split-13 (split-15 keeps its wires) | floorplan check |
+| static IR drop | 3% (2% top, 1% partition) | lane-14 0.45%; split-15 0.29%; top-32 VSS 2.69% against the top's 2% (fails; the strip's top row, which the M5 straps miss at the partitions' 1.0 um halo), VDD within it, with each partition's own power at its instance | signoff ir |
+| skew | within 100 ps over the core domain, 50 ps in a partition | lane-14 51.3 ps and split-15 66.6 ps (open), port skew 27.7 ps (lane-14) and 21.6 ps (split-15); top-32 port skew 86.3 ps against 45.45 ps (fails); flat on top-32 143.1 ps at SS and 128.5 ps at FF (open) | signoff clocks, flat_timing.sh |
 | idle power | at most 15% of full load | 11.93% on top-32 | idle_power.py |
-| spare cells | 2% of cell area, 30 um coverage | lane-14 2.45%, 21.4 um; split-13 2.47%, 21.3 um; top-32 2.60%, 23.5 um | spare_coverage.py |
-| DRC and LVS | clean | lane-14 and split-13 DRC (deck) and LVS pass, router 0 violations; top-32 DRC (333 of 1,664 windows) and LVS pass, router 1 M3 spacing violation (fails) | signoff drc, lvs, routing |
+| spare cells | 2% of cell area, 30 um coverage | lane-14 2.45%, 21.4 um; split-13 2.47%, 21.3 um (split-15 places the same cells); top-32 2.60%, 23.5 um | spare_coverage.py |
+| DRC and LVS | clean | lane-14 and split-15 DRC (deck) and LVS pass, router 0 violations; top-32 DRC (333 of 1,664 windows) and LVS pass, router 1 M3 spacing violation (fails) | signoff drc, lvs, routing |
 | bench, coverage, mutants | all runs pass; 90% lines and branches | every bench run; coverage and mutants pass on every level | signoff on every level |
 | cells (estimates) | top 11,000, lane 24,000, split 20,000; planned top 18,000 at RTL freeze | top 35,023 at synthesis, buffers and ties aside (top-32), within sign-off's 54,000 for the planned 36,000; lane 55,548, split 45,165 at synthesis | signoff size |
 
@@ -151,7 +145,7 @@ whose files, settings or tools changed (scripts/stage.py).
 | `make unit` | unit tests of the multiplier, lane, split and a top-level smoke run |
 | `make reference` | the reference model's checks against a direct transform |
 | `make fft_lane-final` (also `fft_split-`) | a partition from RTL to GDS |
-| `make fft_lane-eco` (also `fft_split-`, `fft_engine-`) | the scripted ECO on a routed level (stage 7_eco). Each partition's runs two rounds, the second on the first one's extraction (7_eco_1). The top's is one round, which trims the trunks' delay buffers on the routed parasitics and works on the port skew window and the slew limits before the repairs |
+| `make fft_lane-eco` (also `fft_split-`, `fft_engine-`) | the scripted ECO on a routed level (stage 7_eco). Each partition's runs two repair rounds, the second on the first one's extraction (7_eco_1); the split's then ends with a threshold round that moves no cell and no wire (7_eco_2 to 7_eco). The top's runs two rounds: each trims the trunks' delay buffers on the routed parasitics and brings the port registers into the skew window before its repairs; the first routes every net again, and the second, with slew held to 300 ps, only the nets that it changed (7_eco_1 to 7_eco) |
 | `scripts/route_picture.sh LEVEL [STAGE]` | the small layout picture of a routed level under runs/ |
 | `make fft_engine-final` | the partitions' views, then the top from RTL to GDS |
 | `make signoff` | every level to GDS, stepping B's respin, `signoff run` on each level and on stepping B, the project's own checks (floorplan, flat timing, idle power, scan shift, four-state reset, respin readiness, SLVT share, spares), and the hand-off views |
