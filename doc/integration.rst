@@ -343,8 +343,10 @@ The block is not signed off, and these items stand open:
   93.528 x 234.36 um, and split 67.932 x 234.36 um, both signed off),
   and the top at 517.536 x 319.14 um (run top-32) fails sign-off on setup,
   hold, slew, port skew and the VSS drop. Run top-33 works on each of
-  those causes and has no sign-off yet; it is built on split-13's views,
-  and the split signs off as split-15. Every figure in Current figures
+  those causes, and a sign-off restricted to slack, clocks, electrical,
+  ir and routing fails it on setup alone (-23.5 ps at SS on 4
+  endpoints); it is built on split-13's views, and the split signs off
+  as split-15. Every figure in Current figures
   changes once a top at the new outline signs off, and its views are
   handed over only then.
 * The top's database has not been rebuilt from a clean checkout.

@@ -80,7 +80,7 @@ fft_lane   lane-15   clean rebuild, ECO  +4.4      0         +11.9      0       
 fft_split  split-14  routed ECO          -20.0     -163.8    +11.9      n/a           0        n/a          67.9 x 234.4
 top        top-32    routed ECO          -97.0     -456.0    -1.4       0             1        n/a          517.5 x 319.1
 fft_split  split-15  ECO, signoff        +2.9      0         +11.2      0             0        55.5%        67.9 x 234.4
-top        top-33    routed ECO round 1  -56.8     -219.4    -3.5       0             0        n/a          517.5 x 319.1
+top        top-33    routed ECO          -23.5     -47.8     +11.6      0             0        n/a          517.5 x 319.1
 =========  ========  ==================  ========  ========  =========  ============  =======  ===========  =============
 
 lane-10's and lane-13's rows are sign-off's, lane-11's and lane-12's their
@@ -108,8 +108,9 @@ second route; overflow is its flow's global route, DRC the ECO route's
 count (its flow's own route left 6). split-15's row is sign-off's; its
 flow database is split-13's, and its two repair rounds gave split-13's
 databases byte for byte before its threshold round.
-top-33's row is its first ECO round's own extraction after the whole top's
-route; its second round had not finished when the row was written.
+top-33's row is its second ECO round's own extraction; overflow is its
+flow's global route, DRC the second round's route count (the flow's and the
+first round's routes also left none).
 Rows lane-8 and split-8 are sign-off's figures on the ECO stage (lane run 7
 and split run 7 of the ECO script as committed; lane-9 and split-9 rebuilt
 them from a clean checkout byte for byte, so they carry their figures);

@@ -157,9 +157,41 @@ Its views are lane-14's and split-13's. It runs at six threads.
   +12.0 ps hold at FF. They changed 1,068 nets, 535 of which lost their
   wires for its route.
 
-The second round's route of the changed nets began at 1,352 violations
-in iteration 0. Its result and top-33's sign-off are not in this record
-yet.
+- The second round's route of the changed nets took 33 minutes of its 63
+  (1,352, 265, 258, 13, 2, 2 and 0 violations in iterations 0 to 6) at
+  19.3 GB. On its own extraction: setup -23.5 ps at SS (TNS -47.8 ps),
+  hold +11.6 ps at FF, 0 router violations. A probe on the routed top
+  read the 521 port registers at 653.0 to 689.9 ps, 21.4 ps from their
+  mean at most, and no pin over 320 ps of slew (the flow's constraints,
+  partitions' pins counted). The partitions' clock pins read 394.4,
+  380.2, 400.7 and 398.2 ps (lanes 0 to 3) and 361.1 ps (split) at SS.
+- The worst setup path now launches from ``u_crossbar/out_valid[3]`` at
+  635.5 ps and captures at ``u_crossbar/pair_in_data[11]`` at 570.7 ps,
+  through 14 stages of the crossbar's pair bus, with 57.2 ps of
+  reconvergence credit.
+
+A sign-off run restricted to five checks (``--only
+slack,clocks,electrical,ir,routing``, commit 9535ad3, 948 s) judged
+top-33's routed top::
+
+  PASS  electrical   13 of 13 items passed, 183 s
+  FAIL  slack        32 of 33 items passed, 184 s
+          fail setup/func/SS: -0.023536 ns (at least 0), u_crossbar/out_valid[3]$_SDFF_PN0_/QN to u_crossbar/pair_in_data[11]$_DFFE_PP_/D; 4 of 16169 endpoints miss, by 0.04785 ns in all
+  PASS  clocks       16 of 16 items passed, 530 s
+  PASS  ir           2 of 2 items passed, 813 s
+  PASS  routing      5 of 5 items passed, 948 s
+
+Port skew reads 26.2 ps at SS (0 of 521 port registers over; top-32 86.3
+ps), the drop 1.59% on VDD and 1.77% on VSS (top-32's VSS 2.69%), and hold
++11.3 ps. Of top-32's misses, only setup is left, at -23.5 ps against
+-97.0 ps. The top's own clock skew reads 166.1 ps, and that spread between
+the crossbar's subtrees sets the last four endpoints. The other checks of
+the sign-off (DRC, LVS, the bench, levels and the rest) have not run on
+top-33, nor have the project's flat timing, scan shift, four-state and idle
+power checks. The quick own checks pass on it: floorplan (every top item,
+the control cluster at 117 um), SLVT 15.9%, spares 2.56% with 23.5 um of
+reach, respin readiness, and stepping B's enable estimate at +76.0 ps
+(lane gate 3).
 
 Run split-15
 ------------

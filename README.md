@@ -10,7 +10,7 @@ port on its own clock. The engine has three levels: the top (fft_engine)
 over four lane partitions (fft_lane) and one split partition (fft_split),
 with 46 SRAM banks in all.
 
-![routed top-32 at its outline (ECO stage, commit 0af5147): four lanes and the split over the 83 um strip](runs/fft_engine_route.png)
+![routed top-33 at its outline (ECO stage, commit 909c769): four lanes and the split over the 83 um strip](runs/fft_engine_route.png)
 
 The design is **not signed off**. At RTL freeze the locked limits give
 every level a die-area goal, and the levels are being redrawn at those
@@ -60,8 +60,19 @@ at 0af5147; top-33's flow at c1938f3 and its ECO stage at 909c769):
   no violation, and its first ECO round routed the whole top to none, with
   the port registers within 21.6 ps of their mean.
   Its second ECO round repaired to +12.3 ps setup and +12.0 ps hold at FF
-  and was still routing the nets that it changed when this was written;
-  top-33 has no sign-off yet (record The port window).
+  and routed the 1,068 nets that it changed to no violation. On the ECO's
+  own extraction top-33 reads setup -23.5 ps at SS (TNS -47.8 ps, the
+  crossbar's out_valid into pair_in_data, 65 ps of clock skew between
+  them), hold +11.6 ps at FF, the port registers within 21.4 ps of their
+  mean and no pin over 320 ps of slew (probes, record The port window).
+  A sign-off run with `--only slack,clocks,electrical,ir,routing` at
+  commit 9535ad3 on the same database gives SIGNOFF FAIL on slack alone:
+  setup -23.5 ps at SS on 4 of 16,169 endpoints (TNS -47.9 ps), with hold
+  +11.3 ps at FF, port skew 26.2 ps against 45.45 ps, no pin over the
+  slew limits, the drop 1.59% on VDD and 1.77% on VSS against 2%, and no
+  routing violation. The other checks of that sign-off (DRC, LVS, the
+  bench, levels and the rest) have not run on top-33, nor have flat
+  timing, scan shift, four-state reset and idle power.
   top-33 is built on split-13's views, so the top is built again on
   split-15's before it can pass `levels`.
 
@@ -69,27 +80,30 @@ at 0af5147; top-33's flow at c1938f3 and its ECO stage at 909c769):
 db8ddb7 and 989d56b), in 32.8 minutes on commit 661c193, where the lane's
 global placement took about 25 minutes for a cause not found, and in 12.5
 minutes (751 s) in the CI run of the landing at commit 1e7fdab, and in
-14 min 51 s on a clean clone of commit 0af5147 with an empty HOME. Every open
+14 min 51 s on a clean clone of commit 0af5147 with an empty HOME, and in
+1106 s on a clean clone of commit 9535ad3 with an empty HOME while the top's
+ECO routed beside it. Every open
 item stands in signoff/pending, and a level with an open item is not
 signed off.
 
 `signoff run --release`: fft_lane gives SIGNOFF PASS with 29 checks
 passed (commit a3a25ce), and fft_split SIGNOFF PASS with 29 passed on run
 split-15 (commit 064b7c4). The top has not been run with `--release`,
-since its plain sign-off fails.
+since its sign-off fails.
 
 **RTL freeze** is declared at commit 178c044 (specification, section RTL freeze).
 Stepping A now places a spare group within 10 um of each root gate's enable
 and beside the input port's valid register, which the respin script takes
 for stepping B's gate enable; on top-32 each group stands within 1.0 um,
-and the enable's estimate reads +68.2 ps at SS. The respin has not been
+and the enable's estimate reads +68.2 ps at SS (+76.0 ps on top-33). The respin has not been
 run, since stepping A does not sign off.
 
-The commits after 0af5147 change the top's flow for its next run (M5 and
-M6 straps every 5.4 um with a 0.5 um halo at the partitions, and the
-trunk rule's deck-legal widths at the clock tree stage), so the top's
-stamps no longer match the checkout and `make` builds the top again; the
-top's figures above come from the commits named for top-32.
+The top's flow stamp is that of commit 78ad6fa, whose flow-stage files
+top-33 ran. Since then the clock tree stage's port window, which changed
+nothing on top-33, has left the shared clock tree script, and the split's
+ECO stage has its threshold round, so `make` at this commit runs the
+split's ECO stage and the top again; the top's figures above come from the
+commits named for top-33.
 
 ## Targets and results
 
@@ -98,7 +112,7 @@ lane-14 (lane flow at commit 2136593, ECO rounds at c6ec7f4, sign-off at
 e1b2e80) and split-15 (split-13's flow at 1e7fdab, ECO stage at 9a93f82,
 sign-off at 064b7c4). The top's are run top-32 at the new outline (flow at
 f5ad969, ECO stage at 0af5147, sign-off and own checks at 0af5147), which
-fails sign-off, and run top-33 where named (its flow and first ECO round). The integration
+fails sign-off, and run top-33 where named (its flow and ECO stage at 909c769). The integration
 guide's figures stay top-26's until a top at the new outline signs off.
 Bank timing rests on the kit's typical-only bank view, so paths through the
 banks are estimates.
@@ -107,20 +121,20 @@ banks are estimates.
 |---|---|---|---|
 | column interval | at most 4,608 cycles | 4,608 | signoff bench, test=workload |
 | head of column | stepping A first beat at E + 3 on an idle engine, stepping B at E + 2 | 3 cycles, and 2 in stepping B | bench test=head, make eco-rtl |
-| core clock at SS | 0.909 ns, no negative slack | lane-14 +4.4 ps (sign-off); split-15 +2.9 ps (sign-off); top-32 -97.0 ps on 13 endpoints (sign-off, fails); flat over all levels on top-32 -97.0 ps (the crossbar's out_tag into pair_in_data) | signoff slack; flat_timing.sh |
-| hold at FF | no negative slack | lane-14 +11.6 ps; split-15 +11.2 ps; top-32 -1.4 ps on one endpoint (fails); flat on top-32 -2.6 ps | signoff slack; flat_timing.sh |
+| core clock at SS | 0.909 ns, no negative slack | lane-14 +4.4 ps (sign-off); split-15 +2.9 ps (sign-off); top-32 -97.0 ps on 13 endpoints (sign-off, fails); top-33 -23.5 ps on 4 endpoints (sign-off --only, fails); flat over all levels on top-32 -97.0 ps (the crossbar's out_tag into pair_in_data) | signoff slack; flat_timing.sh |
+| hold at FF | no negative slack | lane-14 +11.6 ps; split-15 +11.2 ps; top-32 -1.4 ps on one endpoint (fails); top-33 +11.3 ps (sign-off --only); flat on top-32 -2.6 ps | signoff slack; flat_timing.sh |
 | scan shift at 100 MHz | timed | shift mode setup +4,643 ps on lane-14; all 24 chains of top-32 shift in simulation on the routed netlists (2,653 cycles) | signoff slack (shift), scan_shift.py |
-| SLVT share | at most 28% a level | lane-14 26.9%; split-15 27.4%; top-32 16.3% | slvt_share.py |
+| SLVT share | at most 28% a level | lane-14 26.9%; split-15 27.4%; top-32 16.3%; top-33 15.9% | slvt_share.py |
 | partition utilization | 54% (the floorplan check holds 53% to 54%) | lane-14 53.7% routed (every floorplan item passes); split-15 55.5% (open, every other floorplan item passes) | check_floorplan.py |
 | die area | at most 21,920 (lane), 15,930 (split), 165,300 um2 (top) | lane 21,919 um2, split 15,921 um2; top 165,170 um2 (517.536 x 319.14 um, top-32) | signoff goals |
 | top shape | 1.6:1, channels at most 12 um | 1.622:1 within the check's 3%, channels 10.01 um, the control cluster 117 um (top-32) | floorplan check |
 | pin sides | input west, output east, register port and clocks south | every port on its edge (top-32) | floorplan check |
 | routing layers | partitions M1-M6, top M1-M7 | signal wires within M2-M6 on lane-14 and split-13 (split-15 keeps its wires) | floorplan check |
-| static IR drop | 3% (2% top, 1% partition) | lane-14 0.45%; split-15 0.29%; top-32 VSS 2.69% against the top's 2% (fails; the strip's top row, which the M5 straps miss at the partitions' 1.0 um halo), VDD within it, with each partition's own power at its instance | signoff ir |
-| skew | within 100 ps over the core domain, 50 ps in a partition | lane-14 51.3 ps and split-15 66.6 ps (open), port skew 27.7 ps (lane-14) and 21.6 ps (split-15); top-32 port skew 86.3 ps against 45.45 ps (fails); flat on top-32 143.1 ps at SS and 128.5 ps at FF (open) | signoff clocks, flat_timing.sh |
+| static IR drop | 3% (2% top, 1% partition) | lane-14 0.45%; split-15 0.29%; top-32 VSS 2.69% against the top's 2% (fails; the strip's top row, which the M5 straps miss at the partitions' 1.0 um halo), VDD within it; top-33 VDD 1.59%, VSS 1.77% (sign-off --only, passes), with each partition's own power at its instance | signoff ir |
+| skew | within 100 ps over the core domain, 50 ps in a partition | lane-14 51.3 ps and split-15 66.6 ps (open), port skew 27.7 ps (lane-14) and 21.6 ps (split-15); top-32 port skew 86.3 ps against 45.45 ps (fails); top-33 port skew 26.2 ps (sign-off --only, passes); flat on top-32 143.1 ps at SS and 128.5 ps at FF (open) | signoff clocks, flat_timing.sh |
 | idle power | at most 15% of full load | 11.93% on top-32 | idle_power.py |
-| spare cells | 2% of cell area, 30 um coverage | lane-14 2.45%, 21.4 um; split-13 2.47%, 21.3 um (split-15 places the same cells); top-32 2.60%, 23.5 um | spare_coverage.py |
-| DRC and LVS | clean | lane-14 and split-15 DRC (deck) and LVS pass, router 0 violations; top-32 DRC (333 of 1,664 windows) and LVS pass, router 1 M3 spacing violation (fails) | signoff drc, lvs, routing |
+| spare cells | 2% of cell area, 30 um coverage | lane-14 2.45%, 21.4 um; split-13 2.47%, 21.3 um (split-15 places the same cells); top-32 2.60%, 23.5 um; top-33 2.56%, 23.5 um | spare_coverage.py |
+| DRC and LVS | clean | lane-14 and split-15 DRC (deck) and LVS pass, router 0 violations; top-32 DRC (333 of 1,664 windows) and LVS pass, router 1 M3 spacing violation (fails); top-33 router 0 violations (sign-off --only routing), DRC deck and LVS not run | signoff drc, lvs, routing |
 | bench, coverage, mutants | all runs pass; 90% lines and branches | every bench run; coverage and mutants pass on every level | signoff on every level |
 | cells (estimates) | top 11,000, lane 24,000, split 20,000; planned top 18,000 at RTL freeze | top 35,023 at synthesis, buffers and ties aside (top-32), within sign-off's 54,000 for the planned 36,000; lane 55,548, split 45,165 at synthesis | signoff size |
 
