@@ -43,9 +43,9 @@ at 0af5147; top-33's flow at c1938f3 and its ECO stage at 909c769):
   over the floorplan check's 53% to 54% band (pending
   split_utilization), and its clock skew, 66.6 ps, is over the plan's
   50 ps (pending partition_skew); sign-off judges neither. split-15 ran in
-  a scratch folder; `make` at this commit runs the split's ECO stage again
-  in build/ and gives the same databases, since its two repair rounds
-  repeat split-13's byte for byte.
+  a scratch folder at this ECO stage's commit, and its databases and
+  stamps were copied into build/, where they are up to date at this
+  commit.
 - fft_engine, 517.536 x 319.14 um (1.622:1, inside the 165,300 um2
   goal), is routed at its outline and is **not signed off**. Run top-32's sign-off (commit 0af5147) gave SIGNOFF FAIL with 23 checks
   passed: setup -97.0 ps, hold -1.4 ps at FF, 21 pins over the 0.32 ns
@@ -100,10 +100,10 @@ run, since stepping A does not sign off.
 
 The top's flow stamp is that of commit 78ad6fa, whose flow-stage files
 top-33 ran. Since then the clock tree stage's port window, which changed
-nothing on top-33, has left the shared clock tree script, and the split's
-ECO stage has its threshold round, so `make` at this commit runs the
-split's ECO stage and the top again; the top's figures above come from the
-commits named for top-33.
+nothing on top-33, has left the top's flow, and the split's databases are
+split-15's, so `make` at this commit writes the top's views from split-15
+and runs the top again; the top's figures above come from the commits
+named for top-33.
 
 ## Targets and results
 
