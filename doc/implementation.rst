@@ -438,17 +438,48 @@ The top's ECO round
 ``flow/fft_engine/eco_clock.tcl`` as its clock step (``ECO_CLOCK_TCL``).
 The clock step runs after the incremental global route has started, so
 that the global router routes the nets that it changes, and ahead of the
-repairs, which then see its arrivals. It runs two scripts in turn:
+repairs, which then see its arrivals. It runs three scripts in turn:
 
-==================  ==========================================================
-script              work
-==================  ==========================================================
-``eco_trunks.tcl``  trunk trim on the routed parasitics, one BUFx2 (RVT)
-                    delay buffer ahead of a root gate added or taken off at a
-                    time, at most four a trunk
-``eco_limits.tcl``  port registers against the skew window, far clock sinks
-                    and slow data pins
-==================  ==========================================================
+=======================  =====================================================
+script                   work
+=======================  =====================================================
+``eco_leaf_window.tcl``  early branches of the register tree delayed, one
+                         BUFx2 (RVT) a round ahead of the highest tree buffer
+                         whose leaves are all early, at most four rounds
+``eco_trunks.tcl``       trunk trim on the routed parasitics, one BUFx2 (RVT)
+                         delay buffer ahead of a root gate added or taken off
+                         at a time, at most four a trunk
+``eco_limits.tcl``       port registers against the skew window, far clock
+                         sinks and slow data pins
+=======================  =====================================================
+
+The clock tree stage balances the top's register tree on placement
+estimates, with the clock wires taken on M5, and the route takes it apart by
+region. On top-33 the top's registers on clk stood at 679 to 789 ps at the
+clock tree stage (derated SS, the flow's constraints; spare flops included)
+and at 594 to 719 ps on the flow's routed extraction, leaves only. The
+leaves between x 192 and 256 um, beside the crossbar, came 60 to 100 ps
+after those east of x 384 um, and the tree buffers feeding them were
+already that far apart at the leaves' inputs (558 to 675 ps).
+Sign-off's worst setup path on top-33 (-23.5 ps) was launched in that late
+region 65 ps after its capture, and the top's own clock skew read
+166.1 ps (probe on top-33's clock tree, flow and ECO databases).
+
+``eco_leaf_window.tcl`` therefore delays the early branches. Its target is
+the ``ECO_LEAF_LATE`` (99th) percentile of the arrivals of the top's
+registers on clk, so that a few spare flops high on the risers do not set
+it. A leaf buffer whose registers' mean arrival stands more than
+``ECO_LEAF_SPAN`` (50 ps) ahead of the target is early. Each round puts one
+BUFx2 (RVT) ahead of the highest buffer of the tree whose leaves are all
+early, for at most ``ECO_LEAF_ROUNDS`` (four) rounds, so that a whole early
+branch takes one buffer. No clock gets earlier. The step runs ahead of the
+trunk trim, which then brings each partition to the top's new mean, and
+ahead of the port window. On top-33's flow database it put 275 buffers in,
+against 1,606 for a buffer ahead of each early leaf, and brought the
+registers from 585.3 to 750.8 ps (99th percentile 716.0 ps) to 657.4 to
+747.4 ps (99th percentile 712.3 ps); the port registers then stood within
+15.3 ps of their mean and the port window added nothing (first round of
+run top-33b, on the flow's extraction).
 
 The clock tree stage balances the trunks on placement estimates, and the
 routed trunks drift from that balance. Between placement and route the

@@ -79,7 +79,7 @@ top_final_stamp = --inputs 'rtl/*.sv' designs/fft_engine.json 'constraints/fft_e
   --outputs $(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.gds \
   --setting 'threads=$(TOP_THREADS)' 'dont_use=$(TOP_DONT_USE)' 'stage=$(PARTITION_STAGE)'
 top_eco_stamp = --inputs $(addprefix $(TOP_RESULTS)/6_final.,odb sdc) flow/common/eco.tcl flow/common/eco_gds.mk \
-  flow/fft_engine/eco.mk flow/fft_engine/eco_clock.tcl flow/fft_engine/eco_trunks.tcl flow/fft_engine/eco_limits.tcl flow/fft_engine/eco_leftover.tcl flow/fft_engine/eco_trunk_rule.tcl flow/fft_engine/port_registers.tcl \
+  flow/fft_engine/eco.mk flow/fft_engine/eco_clock.tcl flow/fft_engine/eco_leaf_window.tcl flow/fft_engine/eco_trunks.tcl flow/fft_engine/eco_limits.tcl flow/fft_engine/eco_leftover.tcl flow/fft_engine/eco_trunk_rule.tcl flow/fft_engine/port_registers.tcl \
   flow/fft_engine/port_window.tcl flow/fft_engine/eco_port_window.tcl flow/fft_engine/eco_round.sdc \
   $(VIEW_FILES) $(PARTITION_DATABASES) $(FLOW_INPUTS) \
   --outputs $(TOP_RESULTS)/7_eco.odb $(TOP_RESULTS)/7_eco.gds \

@@ -17,6 +17,13 @@ export ECO_SWAP_MARGIN = 20
 # The flow's route of the whole top from the same guides took 53 minutes
 # to 6 violations.
 export ECO_REROUTE = all
+# A branch of the register tree whose leaves all stand more than 50 ps ahead
+# of the 99th percentile of the top's register arrivals at SS takes a BUFx2
+# on its input, up to four rounds (eco_leaf_window.tcl)
+export ECO_LEAF_SPAN = 50
+export ECO_LEAF_LATE = 99
+export ECO_LEAF_ROUNDS = 4
+export ECO_LEAF_BUFFER = BUFx2_ASAP7_75t_R
 # A partition whose registers stand more than 8 ps off the top's mean at SS
 # gains or loses a delay buffer ahead of its root gate (eco_trunks.tcl)
 export ECO_TRUNK_TOLERANCE = 8
