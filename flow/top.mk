@@ -80,11 +80,11 @@ top_final_stamp = --inputs 'rtl/*.sv' designs/fft_engine.json 'constraints/fft_e
   --setting 'threads=$(TOP_THREADS)' 'dont_use=$(TOP_DONT_USE)' 'stage=$(PARTITION_STAGE)'
 top_eco_stamp = --inputs $(addprefix $(TOP_RESULTS)/6_final.,odb sdc) flow/common/eco.tcl flow/common/eco_gds.mk \
   flow/fft_engine/eco.mk flow/fft_engine/eco_clock.tcl flow/fft_engine/eco_leaf_window.tcl flow/fft_engine/eco_trunks.tcl flow/fft_engine/eco_limits.tcl flow/fft_engine/eco_leftover.tcl flow/fft_engine/eco_trunk_rule.tcl flow/fft_engine/port_registers.tcl \
-  flow/fft_engine/port_window.tcl flow/fft_engine/eco_port_window.tcl flow/fft_engine/eco_round.sdc \
+  flow/fft_engine/port_window.tcl flow/fft_engine/eco_port_window.tcl flow/fft_engine/eco_round.sdc flow/common/eco_vt_round.tcl \
   $(VIEW_FILES) $(PARTITION_DATABASES) $(FLOW_INPUTS) \
   --outputs $(TOP_RESULTS)/7_eco.odb $(TOP_RESULTS)/7_eco.gds \
   --setting 'threads=$(TOP_THREADS)' 'dont_use=$(TOP_DONT_USE)' 'stage=$(PARTITION_STAGE)' \
-  'last_round=$(ECO_LAST_REROUTE) clock steps'
+  'last_round=$(ECO_LAST_REROUTE) clock steps' 'threshold_round=1'
 
 fft_engine-final: fft_engine-views
 	@if $(STAGE) fresh fft_engine-final $(top_final_stamp); then :; else \
@@ -103,6 +103,13 @@ fft_engine-final: fft_engine-views
 # the whole-top route has drawn the clock tree's wires anew, repairs with
 # slew held to 300 ps (flow/fft_engine/eco_round.sdc), and routes only the
 # nets that it changed, so that the clock wires that it timed stay.
+# A third round, the threshold round of the split (flow/common/eco_vt_round.tcl),
+# then swaps the slowest stages of the paths under ECO_VT_MARGIN to SLVT,
+# which moves no cell and no wire. The second round's repair reads the nets
+# that it changed on global route estimates, and their detailed route took
+# back 36 ps on top-33 (+12.3 to -23.5 ps) and 97 ps on top-33b (+13.4 to
+# -83.2 ps). There the threshold round at its 10 ps margin read -23.5 to
+# +10.9 ps with 10 cells and -83.2 to +1.5 ps with 113 (probes).
 ECO_LAST_REROUTE = changed
 
 # The ECO starts from the routed top and never runs the flow before it. Its first
@@ -111,14 +118,18 @@ ECO_LAST_REROUTE = changed
 # routed parasitics. Until run
 # top-26 it took five rounds; the clock tree stage now taps the risers, and
 # repair at global route gives m_axis_tready its room.
+top_vt_round = $(TOP_FLOW) -f $(CURDIR)/flow/fft_engine/eco.mk run RUN_SCRIPT=$(CURDIR)/flow/common/eco_vt_round.tcl \
+  RUN_LOG_NAME_STEM=7_eco ECO_INPUT=7_eco_2 ECO_OUTPUT=7_eco FLOW_SDC_FILE=flow/fft_engine/eco_round.sdc
+
 fft_engine-eco:
 	@test -f $(TOP_RESULTS)/6_final.odb || { echo "eco: fft_engine has no 6_final.odb, run make fft_engine-final first"; exit 1; }
 	@if $(STAGE) fresh fft_engine-eco $(top_eco_stamp); then :; else \
 	  $(TOP_FLOW) -f $(CURDIR)/flow/fft_engine/eco.mk run RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl RUN_LOG_NAME_STEM=7_eco_1 \
 	  ECO_INPUT=6_final ECO_OUTPUT=7_eco_1 ECO_CLOCK_TCL=$(CURDIR)/flow/fft_engine/eco_clock.tcl && \
-	  $(TOP_FLOW) -f $(CURDIR)/flow/fft_engine/eco.mk run RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl RUN_LOG_NAME_STEM=7_eco \
-	  ECO_INPUT=7_eco_1 ECO_OUTPUT=7_eco ECO_CLOCK_TCL=$(CURDIR)/flow/fft_engine/eco_clock.tcl ECO_REROUTE=$(ECO_LAST_REROUTE) \
+	  $(TOP_FLOW) -f $(CURDIR)/flow/fft_engine/eco.mk run RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl RUN_LOG_NAME_STEM=7_eco_2 \
+	  ECO_INPUT=7_eco_1 ECO_OUTPUT=7_eco_2 ECO_CLOCK_TCL=$(CURDIR)/flow/fft_engine/eco_clock.tcl ECO_REROUTE=$(ECO_LAST_REROUTE) \
 	  FLOW_SDC_FILE=flow/fft_engine/eco_round.sdc && \
+	  $(top_vt_round) && \
 	  $(TOP_FLOW) -f $(CURDIR)/flow/common/eco_gds.mk eco-gds && \
 	  $(STAGE) done fft_engine-eco $(top_eco_stamp); fi
 

@@ -51,3 +51,11 @@ export ECO_SPLIT_BUFFER = BUFx4_ASAP7_75t_L
 # stacks (flow/fft_engine/eco_leftover.tcl).
 export ECO_LEFTOVER_REACH = 0.3
 export ECO_LEFTOVER_SHIFT = 0.648
+
+# The threshold round swaps to SLVT, three cells a path, the slowest stages
+# of the setup paths under 10 ps at SS, while setup rises and hold at FF
+# keeps the 12 ps margin, and the top's SLVT share stays at or under 28%
+# (flow/common/eco_vt_round.tcl)
+export ECO_VT_MARGIN = 10
+export ECO_VT_CELLS = 3
+export ECO_VT_SLVT_MAX = 28
