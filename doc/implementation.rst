@@ -460,7 +460,7 @@ clock tree stage (derated SS, the flow's constraints; spare flops included)
 and at 594 to 719 ps on the flow's routed extraction, leaves only. The
 leaves between x 192 and 256 um, beside the crossbar, came 60 to 100 ps
 after those east of x 384 um, and the tree buffers feeding them were
-already that far apart at the leaves' inputs (558 to 675 ps).
+already that far apart at the leaves' inputs (558 to 676 ps).
 Sign-off's worst setup path on top-33 (-23.5 ps) was launched in that late
 region 65 ps after its capture, and the top's own clock skew read
 166.1 ps (probe on top-33's clock tree, flow and ECO databases).

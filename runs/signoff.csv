@@ -5,19 +5,19 @@ fft_engine,bench_column_cycles,4608
 fft_engine,bench_head_cycles,3
 fft_engine,bench_idle_end_ns,26324.9
 fft_engine,bench_idle_start_ns,24505.1
-fft_engine,cell_area_um2,6405.83
-fft_engine,core_area_um2,174604
-fft_engine,die_area_um2,176465
+fft_engine,cell_area_um2,7647.55
+fft_engine,core_area_um2,163364
+fft_engine,die_area_um2,165166
 fft_engine,excepted_endpoints,300
 fft_engine,exceptions,8
-fft_engine,hold_slack_ns,0.011209
+fft_engine,hold_slack_ns,0.001331
 fft_engine,max_delays_ns,0.909
 fft_engine,period_ns,0.909
-fft_engine,power_mw,403.052
-fft_engine,setup_slack_ns,0.004988
+fft_engine,power_mw,405.425
+fft_engine,setup_slack_ns,0.010365
 fft_engine,synth_cells,39156
 fft_engine,timed_endpoints,32951
-fft_engine,wire_length_um,718412
+fft_engine,wire_length_um,767071
 fft_lane,bench_busy_end_ns,17205.8
 fft_lane,bench_busy_start_ns,13012.5
 fft_lane,bench_column_cycles,4608

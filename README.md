@@ -46,7 +46,14 @@ at 0af5147; top-33's flow at c1938f3 and its ECO stage at 909c769):
   a scratch folder at this ECO stage's commit, and its databases and
   stamps were copied into build/, where they are up to date at this
   commit.
-- fft_engine, 517.536 x 319.14 um (1.622:1, inside the 165,300 um2
+- fft_engine: run top-34 (flow at 6e9f404, ECO at 1bd4b23 with its
+  threshold round at 2bf46b0, on split-15's views) gives **SIGNOFF PASS**
+  at commit 2bf46b0 (29 checks passed; setup +10.4 ps at SS, hold +1.3 ps
+  at FF; runs/signoff.csv renewed; record The top's register tree after
+  the route, and the leaf window). The project's own checks have not run
+  on it yet, so the design as a whole is still not signed off. The text
+  below on top-32 and top-33 is kept for their history.
+- fft_engine (top-32, top-33), 517.536 x 319.14 um (1.622:1, inside the 165,300 um2
   goal), is routed at its outline and is **not signed off**. Run top-32's sign-off (commit 0af5147) gave SIGNOFF FAIL with 23 checks
   passed: setup -97.0 ps, hold -1.4 ps at FF, 21 pins over the 0.32 ns
   slew limit, port skew 86.3 ps against 45.45 ps, the VSS drop 2.69%
