@@ -78,13 +78,24 @@ top_final_stamp = --inputs 'rtl/*.sv' designs/fft_engine.json 'constraints/fft_e
   $(VIEW_FILES) $(PARTITION_DATABASES) $(FLOW_INPUTS) \
   --outputs $(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.gds \
   --setting 'threads=$(TOP_THREADS)' 'dont_use=$(TOP_DONT_USE)' 'stage=$(PARTITION_STAGE)'
-top_eco_stamp = --inputs $(addprefix $(TOP_RESULTS)/6_final.,odb sdc) flow/common/eco.tcl flow/common/eco_gds.mk \
+top_eco_rounds_stamp = --inputs $(addprefix $(TOP_RESULTS)/6_final.,odb sdc) flow/common/eco.tcl \
   flow/fft_engine/eco.mk flow/fft_engine/eco_clock.tcl flow/fft_engine/eco_leaf_window.tcl flow/fft_engine/eco_trunks.tcl flow/fft_engine/eco_limits.tcl flow/fft_engine/eco_leftover.tcl flow/fft_engine/eco_trunk_rule.tcl flow/fft_engine/port_registers.tcl \
-  flow/fft_engine/port_window.tcl flow/fft_engine/eco_port_window.tcl flow/fft_engine/eco_round.sdc flow/common/eco_vt_round.tcl \
+  flow/fft_engine/port_window.tcl flow/fft_engine/eco_port_window.tcl flow/fft_engine/eco_round.sdc \
   $(VIEW_FILES) $(PARTITION_DATABASES) $(FLOW_INPUTS) \
+  --outputs $(addprefix $(TOP_RESULTS)/7_eco_2.,odb sdc spef) $(TOP_BUILD)/reports/asap7/fft_engine/base/7_eco_2_drc.rpt \
+  --setting 'threads=$(TOP_THREADS)' 'dont_use=$(TOP_DONT_USE)' 'stage=$(PARTITION_STAGE)' \
+  'last_round=$(ECO_LAST_REROUTE) clock steps'
+top_eco_repair_stamp = --inputs $(addprefix $(TOP_RESULTS)/7_eco_2.,odb sdc spef) $(TOP_BUILD)/reports/asap7/fft_engine/base/7_eco_2_drc.rpt \
+  flow/common/eco_route_repair.tcl flow/fft_engine/eco.mk flow/fft_engine/eco_round.sdc \
+  $(VIEW_FILES) $(PARTITION_DATABASES) $(FLOW_INPUTS) \
+  --outputs $(addprefix $(TOP_RESULTS)/7_eco_3.,odb sdc spef) \
+  --setting 'threads=$(TOP_THREADS)' 'dont_use=$(TOP_DONT_USE)' 'stage=$(PARTITION_STAGE)'
+top_eco_stamp = --inputs $(addprefix $(TOP_RESULTS)/7_eco_3.,odb sdc spef) \
+  flow/common/eco_hold_vt.tcl flow/common/eco_vt_round.tcl flow/common/eco_gds.mk \
+  flow/fft_engine/eco.mk flow/fft_engine/eco_round.sdc $(VIEW_FILES) $(PARTITION_DATABASES) $(FLOW_INPUTS) \
   --outputs $(TOP_RESULTS)/7_eco.odb $(TOP_RESULTS)/7_eco.gds \
   --setting 'threads=$(TOP_THREADS)' 'dont_use=$(TOP_DONT_USE)' 'stage=$(PARTITION_STAGE)' \
-  'last_round=$(ECO_LAST_REROUTE) clock steps' 'threshold_round=1'
+  'hold_round=1 threshold_round=1'
 
 fft_engine-final: fft_engine-views
 	@if $(STAGE) fresh fft_engine-final $(top_final_stamp); then :; else \
@@ -118,17 +129,44 @@ ECO_LAST_REROUTE = changed
 # routed parasitics. Until run
 # top-26 it took five rounds; the clock tree stage now taps the risers, and
 # repair at global route gives m_axis_tready its room.
+# The route repair (flow/common/eco_route_repair.tcl) takes the wires off
+# the nets that the second round's route left in violation and routes them
+# again with up to ECO_REPAIR_ITERATIONS iterations, since that route stops
+# at the flow's seven; top-34's stopped with 209 violations. The hold
+# threshold round (flow/common/eco_hold_vt.tcl) then swaps the fastest data
+# stages of the hold paths under its margin at FF to a slower flavour, and
+# the threshold round the slowest stages of the setup paths under its
+# margin at SS to SLVT; neither moves a cell or a wire.
+top_route_repair = $(TOP_FLOW) -f $(CURDIR)/flow/fft_engine/eco.mk run RUN_SCRIPT=$(CURDIR)/flow/common/eco_route_repair.tcl \
+  RUN_LOG_NAME_STEM=7_eco_3 ECO_INPUT=7_eco_2 ECO_OUTPUT=7_eco_3 FLOW_SDC_FILE=flow/fft_engine/eco_round.sdc \
+  ECO_DRC_REPORT=$(CURDIR)/$(TOP_BUILD)/reports/asap7/fft_engine/base/7_eco_2_drc.rpt
+top_hold_round = $(TOP_FLOW) -f $(CURDIR)/flow/fft_engine/eco.mk run RUN_SCRIPT=$(CURDIR)/flow/common/eco_hold_vt.tcl \
+  RUN_LOG_NAME_STEM=7_eco_4 ECO_INPUT=7_eco_3 ECO_OUTPUT=7_eco_4 FLOW_SDC_FILE=flow/fft_engine/eco_round.sdc
 top_vt_round = $(TOP_FLOW) -f $(CURDIR)/flow/fft_engine/eco.mk run RUN_SCRIPT=$(CURDIR)/flow/common/eco_vt_round.tcl \
-  RUN_LOG_NAME_STEM=7_eco ECO_INPUT=7_eco_2 ECO_OUTPUT=7_eco FLOW_SDC_FILE=flow/fft_engine/eco_round.sdc
+  RUN_LOG_NAME_STEM=7_eco ECO_INPUT=7_eco_4 ECO_OUTPUT=7_eco FLOW_SDC_FILE=flow/fft_engine/eco_round.sdc
 
-fft_engine-eco:
+# The two rounds, the route repair and the stages after it carry stamps of
+# their own, so that a change to one runs it and those after it again from
+# the database before it.
+.PHONY: fft_engine-eco-rounds fft_engine-eco-repair
+fft_engine-eco-rounds:
 	@test -f $(TOP_RESULTS)/6_final.odb || { echo "eco: fft_engine has no 6_final.odb, run make fft_engine-final first"; exit 1; }
-	@if $(STAGE) fresh fft_engine-eco $(top_eco_stamp); then :; else \
+	@if $(STAGE) fresh fft_engine-eco-rounds $(top_eco_rounds_stamp); then :; else \
 	  $(TOP_FLOW) -f $(CURDIR)/flow/fft_engine/eco.mk run RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl RUN_LOG_NAME_STEM=7_eco_1 \
 	  ECO_INPUT=6_final ECO_OUTPUT=7_eco_1 ECO_CLOCK_TCL=$(CURDIR)/flow/fft_engine/eco_clock.tcl && \
 	  $(TOP_FLOW) -f $(CURDIR)/flow/fft_engine/eco.mk run RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl RUN_LOG_NAME_STEM=7_eco_2 \
 	  ECO_INPUT=7_eco_1 ECO_OUTPUT=7_eco_2 ECO_CLOCK_TCL=$(CURDIR)/flow/fft_engine/eco_clock.tcl ECO_REROUTE=$(ECO_LAST_REROUTE) \
 	  FLOW_SDC_FILE=flow/fft_engine/eco_round.sdc && \
+	  $(STAGE) done fft_engine-eco-rounds $(top_eco_rounds_stamp); fi
+
+fft_engine-eco-repair: fft_engine-eco-rounds
+	@if $(STAGE) fresh fft_engine-eco-repair $(top_eco_repair_stamp); then :; else \
+	  $(top_route_repair) && \
+	  $(STAGE) done fft_engine-eco-repair $(top_eco_repair_stamp); fi
+
+fft_engine-eco: fft_engine-eco-repair
+	@if $(STAGE) fresh fft_engine-eco $(top_eco_stamp); then :; else \
+	  $(top_hold_round) && \
 	  $(top_vt_round) && \
 	  $(TOP_FLOW) -f $(CURDIR)/flow/common/eco_gds.mk eco-gds && \
 	  $(STAGE) done fft_engine-eco $(top_eco_stamp); fi

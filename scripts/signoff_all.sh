@@ -39,6 +39,9 @@ python3 scripts/respin_ready.py || status=1
 python3 scripts/slvt_share.py || status=1
 python3 scripts/spare_coverage.py || status=1
 
+# Run the own checks that read a netlist and parasitics on stepping B too
+bash scripts/own_checks_b.sh || status=1
+
 # Write the hand-off views of both steppings
 make --no-print-directory handoff || status=1
 

@@ -59,3 +59,16 @@ export ECO_LEFTOVER_SHIFT = 0.648
 export ECO_VT_MARGIN = 10
 export ECO_VT_CELLS = 3
 export ECO_VT_SLVT_MAX = 28
+
+# The route repair routes the nets that the second round's route left in
+# violation again, with up to 64 iterations, and tries twice more on what
+# remains (flow/common/eco_route_repair.tcl)
+export ECO_REPAIR_ITERATIONS = 64
+export ECO_REPAIR_ATTEMPTS = 3
+
+# The hold threshold round swaps, four cells a path, the fastest data stages
+# of the hold paths under 5 ps at FF to the next slower flavour, while hold
+# rises and setup at SS keeps its margin or does not fall
+# (flow/common/eco_hold_vt.tcl)
+export ECO_HOLD_VT_MARGIN = 5
+export ECO_HOLD_VT_CELLS = 4
