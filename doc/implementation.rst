@@ -557,6 +557,37 @@ From top-33 the ECO runs two rounds (``flow/top.mk``):
   400 ps after the ECO's, once a hold buffer had joined its net and the
   route had run about a third longer.
 
+Three stages follow the two rounds, and none adds or moves a cell:
+
+- The route repair (``flow/common/eco_route_repair.tcl``, 7_eco_3). The
+  rounds' routes stop at the flow's seven iterations
+  (``DETAILED_ROUTE_END_ITERATION``), and top-34's second round stopped
+  there with 209 violations: 58 shorts and 76 spacing violations on M2,
+  60 spacing violations on M1 and 15 on cuts and line ends, clock nets
+  against the M2 supply rails among them. The repair reads that route's
+  report, takes the wires off each signal net that a violation names
+  (162 on top-34) and off the signal nets of each cell that one names,
+  and routes them again with the other wires kept, for up to
+  ``ECO_REPAIR_ITERATIONS`` (64) iterations and at most
+  ``ECO_REPAIR_ATTEMPTS`` (three) attempts. It stops with an error where
+  violations remain. On top-34's database it took one attempt: 499
+  violations after the first iteration, 15, 5, and none after the fourth
+  (run top-35, about 43 minutes on six threads).
+- The hold threshold round (``flow/common/eco_hold_vt.tcl``, 7_eco_4)
+  swaps the fastest data stages of the hold paths under
+  ``ECO_HOLD_VT_MARGIN`` (5 ps) at FF to the next slower flavour, and keeps
+  a step only where hold rises and setup keeps its margin. On top-35 it
+  swapped nothing. The one path under 5 ps (+1.3 ps) is a scan stitch
+  from ``u_output_port/buffer_data[9][57]`` QN straight to the SI pin of
+  ``buffer_data[5][58]``, and that path has no cell between the two flops.
+- The threshold round (``flow/common/eco_vt_round.tcl``, 7_eco), as for
+  the split. On top-35 it swapped 7 cells to SLVT, and setup at SS went
+  from -1.5 to +11.3 ps.
+
+The route repair's own timing report reads its in-session extraction. On
+top-35 it gave hold at FF as -0.7 ps. The next round read the SPEF that the
+repair wrote and gave +1.3 ps. Sign-off runs its own extraction.
+
 The rounds' settings stand in ``flow/fft_engine/eco.mk``, apart from the
 flow's, and ``make fft_engine-eco`` runs again only when the routed top, one
 of its scripts or a setting changed (Content stamps).

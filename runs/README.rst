@@ -81,6 +81,9 @@ fft_split  split-14  routed ECO          -20.0     -163.8    +11.9      n/a     
 top        top-32    routed ECO          -97.0     -456.0    -1.4       0             1        n/a          517.5 x 319.1
 fft_split  split-15  ECO, signoff        +2.9      0         +11.2      0             0        55.5%        67.9 x 234.4
 top        top-33    routed ECO          -23.5     -47.8     +11.6      0             0        n/a          517.5 x 319.1
+top        top-33b   routed ECO          -83.2     not read  +11.9      0             not read n/a          517.5 x 319.1
+top        top-34    ECO, signoff        +10.4     0         +1.3       0             209      n/a          517.5 x 319.1
+top        top-35    ECO, signoff        +10.9     0         +1.3       0             0        n/a          517.5 x 319.1
 =========  ========  ==================  ========  ========  =========  ============  =======  ===========  =============
 
 lane-10's and lane-13's rows are sign-off's, lane-11's and lane-12's their
@@ -111,6 +114,13 @@ databases byte for byte before its threshold round.
 top-33's row is its second ECO round's own extraction; overflow is its
 flow's global route, DRC the second round's route count (the flow's and the
 first round's routes also left none).
+top-33b's row is its second ECO round's own extraction, in a scratch folder
+(record The top's register tree after the route, and the leaf window).
+top-34's and top-35's rows are sign-off's. top-34's DRC is its second
+round's route count, which sign-off's routing and DRC checks did not
+report; top-35 is top-34's second-round database after the route repair,
+whose count is 0, and the two threshold rounds (record The top's route
+repair).
 Rows lane-8 and split-8 are sign-off's figures on the ECO stage (lane run 7
 and split run 7 of the ECO script as committed; lane-9 and split-9 rebuilt
 them from a clean checkout byte for byte, so they carry their figures);
@@ -165,6 +175,11 @@ Records
   supply straps, the trunk rule's widths against the kit's deck, the ECO's
   route of the whole top, the lane's rebuild and the split's wider
   setup margin.
+* ``top_leaf_window.rst``: top-33's full sign-off, top-33b and top-34, the
+  top's register tree after the route, the leaf window and the threshold
+  round at the top.
+* ``top_route_repair.rst``: top-34's own checks and top-35, the router's
+  leftover violations, the route repair and the hold threshold round.
 * ``closure.rst``: lane-9, split-9, top-25, top-26 and top-cg1, the clean
   checkout's rebuild of the partitions, the fifth ECO round against the
   port skew window and the slew limits, and the first attempt at the top's

@@ -14,10 +14,10 @@ fft_engine,hold_slack_ns,0.001331
 fft_engine,max_delays_ns,0.909
 fft_engine,period_ns,0.909
 fft_engine,power_mw,405.425
-fft_engine,setup_slack_ns,0.010365
+fft_engine,setup_slack_ns,0.010892
 fft_engine,synth_cells,39156
 fft_engine,timed_endpoints,32951
-fft_engine,wire_length_um,767071
+fft_engine,wire_length_um,767058
 fft_lane,bench_busy_end_ns,17205.8
 fft_lane,bench_busy_start_ns,13012.5
 fft_lane,bench_column_cycles,4608
