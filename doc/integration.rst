@@ -282,47 +282,63 @@ Current figures
 ---------------
 
 Refresh this table from the runs named in its last column when a run
-replaces them. Top figures are from run top-26, on the old partitions and
-outlines, since no top at the redrawn outlines has been signed off; the
-partitions' are from runs lane-14 and split-15, at their redrawn outlines,
-and stepping B's from the respin of top-24 and the estimate on top-32's
-routed top. Run top-32, the first top routed at the redrawn outline
-(517.536 x 319.14 um), fails sign-off (README, and record The top's supply
-mesh, the trunk widths and the whole-top ECO route), so its figures are
-not handed over and the table keeps top-26's.
+replaces them. The top's figures are from run top-35, which signs off at
+the redrawn outline on the partitions of runs lane-14 and split-15 (record
+The top's route repair, and the own checks on the routed top). Its slacks,
+port skew, static drop and power are sign-off's, and the flat timing is the
+project's own run on the same database. The idle power was measured on
+top-34, whose netlist top-35 keeps unchanged. The outline, pins, partition
+origins, supply straps and scan chains were read from top-35's routed
+database and netlists. The mean clock arrivals were measured on it in one
+STA session for each corner, with that corner's Liberty, the partitions'
+timing views, sign-off's parasitics and propagated clocks, and they agree
+with sign-off's own means to 0.1 ps. The partitions' figures are from runs
+lane-14 and split-15. Stepping B's are still from the respin of top-24 and
+the estimate on top-32's routed top, until stepping B is made again from
+the current stepping A. Two rows of the top, the drop with the partitions
+and the spares, have not been refreshed, and their source says so.
 
 ==================================  ==============================================  ===================
 figure                              value                                           source
 ==================================  ==============================================  ===================
-die size                            531.36 x 332.10 um                              top-26
-partition origins (R0)              u_lane0 (17.616, 83.700), u_lane1 (123.936,     top-26
-                                    83.700), u_lane2 (230.256, 83.700), u_lane3
-                                    (336.624, 83.700), u_split (442.944, 83.700)
+die size                            517.536 x 319.14 um                             top-35
+partition origins (R0)              u_lane0 (17.760, 83.700), u_lane1 (121.296,     top-35
+                                    83.700), u_lane2 (224.832, 83.700), u_lane3
+                                    (328.368, 83.700), u_split (431.904, 83.700)
 partition outlines                  lane 93.528 x 234.36 um, split 67.932 x         lane-14, split-15
                                     234.36 um
-input stream pins                   x = 0, y 30.05 to 54.84 um                      top-26
-output stream pins                  x = 531.36, y 29.95 to 54.74 um                 top-26
-south pins                          y = 0, x 123.94 (clk) to 136.15 um              top-26
-supply straps                       53 VDD, 53 VSS; VSS at x = 2.78 + 10k um,       top-26
-                                    VDD at x = 7.78 + 10k um
-clk mean arrival at registers       SS 540.9 ps, TT 409.2 ps, FF 333.6 ps           top-26, handoff
-reg_clk mean arrival at registers   SS 68.2 ps, TT 49.5 ps, FF 39.1 ps              top-26, handoff
-port skew                           43.5 ps against 45.45 ps                        top-26 sign-off
-setup slack at SS                   top +5.0 ps (top-26), lane +4.4 ps, split       sign-off
+input stream pins                   x = 0, y 30.05 to 54.84 um                      top-35
+output stream pins                  x = 517.536, y 29.95 to 54.74 um                top-35
+south pins                          y = 0, x 129.79 (clk) to 138.17 um, and         top-35
+                                    eight scan pins below each partition (x 68.45
+                                    to 470.23 um in all)
+supply straps                       51 VDD, 52 VSS; VSS at x = 2.78 + 10k um,       top-35
+                                    VDD at x = 7.78 + 10k um (left edges)
+clk mean arrival at registers       SS 653.4 ps, TT 485.3 ps, FF 388.8 ps           top-35, STA at each
+                                                                                    corner
+reg_clk mean arrival at registers   SS 68.1 ps, TT 49.4 ps, FF 39.0 ps              top-35, STA at each
+                                                                                    corner
+port skew                           21.3 ps at SS against 45.45 ps                  top-35 sign-off
+setup slack at SS                   top +10.9 ps (top-35), lane +4.4 ps, split      sign-off
                                     +2.9 ps (split-15)
-hold slack at FF                    top +11.2 ps (top-26), lane +11.6 ps, split     sign-off
+hold slack at FF                    top +1.3 ps (top-35), lane +11.6 ps, split      sign-off
                                     +11.2 ps
-flat timing over all levels         setup -39.4 ps at SS, hold +2.7 ps at FF        top-26, flat_timing
-core clock skew, flat               126.5 ps at SS against 100 ps                   top-26, flat_timing
-scan chain lengths (flops)          lanes 1,039 to 1,040, split 575 to 576, top     top-26
+flat timing over all levels         setup -25.4 ps at SS (one endpoint,             top-35, flat_timing
+                                    u_split/init_request), hold at FF +5.2 ps
+                                    in func and +1.3 ps in shift
+core clock skew, flat               99.4 ps at SS, 107.8 ps at FF, against 100 ps   top-35, flat_timing
+scan chain lengths (flops)          lanes 1,039 to 1,040, split 575 to 576, top     top-35
                                     2,396, 2,396 and 2,397 on clk, 75 on reg_clk
 stepping B chain change             scan_in[20] grows from 2,396 to 2,397 flops     respin of top-24
-static drop, top                    VDD 1.43%, VSS 1.66% (top's own cells)          top-26 sign-off
-static drop, top with partitions    VDD 1.33%, VSS 1.62% (bump footprints)          top-19, own run
+static drop, top                    VDD 1.59%, VSS 1.77% (the top's cells, and      top-35 sign-off
+                                    each partition's own power at its instance)
+static drop, top with partitions    VDD 1.33%, VSS 1.62% (bump footprints)          top-19, own run,
+                                                                                    not yet refreshed
 static drop, partitions             lane 0.45%, split 0.29%                         lane-14, split-15
-power (workload, TT)                403.1 mW, idle 12.27% of full load              top-26
-spares                              lane 1,512, split 1,260, top 1,848 (ties        spare map
-                                    aside); stepping B uses 12 of the top's
+power (workload, TT)                405.4 mW, idle 12.12% of full load              top-35 sign-off,
+                                                                                    idle on top-34
+spares                              lane 1,512, split 1,260, top 1,848 (ties        spare map, top not
+                                    aside); stepping B uses 12 of the top's         yet refreshed
 stepping B enable setup at SS       -136.4 ps, the respin's own estimate on          respin of top-24,
                                     top-24; +68.2 ps estimated on top-32's          respin_timing.py
                                     routed top with the new spare groups

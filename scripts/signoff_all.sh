@@ -25,8 +25,9 @@ for level in fft_lane fft_split fft_engine; do
   signoff run "signoff/$level.toml" -j "$cores" --out "build/signoff/$level" || status=1
 done
 
-# Run the sign-off of stepping B
+# Run the sign-off of stepping B, on the patched copy of the RTL and bench
 echo "signoff: fft_engine stepping B"
+make --no-print-directory eco-rtl || status=1
 signoff run signoff/fft_engine_b.toml -j "$cores" --out build/signoff/fft_engine_b || status=1
 
 # Run the project's own checks

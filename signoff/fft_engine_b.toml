@@ -37,11 +37,15 @@ except = [
 reason = "stepping B joins spare cells that stepping A placed and tied; only the nets of those spares change, on M2 and above, with new V1 vias onto their pins"
 
 # Stepping B's targets: the first beat of a column on an idle engine at
-# E + 2 (doc/plan.rst, Head of column); the column interval stays within
-# the locked limits' 4,608 cycles.
+# E + 2 (specification, Head of column), and one column every 4,608 cycles
+# at most, back to back, on the patched bench.
 [[goal]]
 figure = "bench_head_cycles"
 max = 2
+
+[[goal]]
+figure = "bench_column_cycles"
+max = 4608
 
 [[mode]]
 name = "func"
