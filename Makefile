@@ -78,7 +78,7 @@ respin:
 	python3 scripts/respin_timing.py --database $(ECO_START) --views $(PARTITION_VIEWS)
 	ECO_START=$(ECO_START) ECO_OUT=build/eco ECO_FAULT=$(ECO_FAULT) \
 	$(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/fft_engine/config.mk \
-		WORK_HOME=build/eco/flow PARTITION_VIEWS=$(PARTITION_VIEWS) NUM_CORES=3 \
+		WORK_HOME=build/eco/flow PARTITION_VIEWS=$(PARTITION_VIEWS) NUM_CORES=6 \
 		RUN_SCRIPT=flow/eco/respin.tcl RUN_LOG_NAME_STEM=respin run
 	$(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile -f $(CURDIR)/flow/common/eco_gds.mk \
 		DESIGN_CONFIG=flow/fft_engine/config.mk WORK_HOME=build/eco/flow PARTITION_VIEWS=$(PARTITION_VIEWS) eco-gds

@@ -44,8 +44,9 @@ Each stream's pins run from south to north at the height of the strip,
 tdata[0] first and then tdata[255], tvalid, tlast and tready, 96 nm apart.
 The south pins form one group below lane 1, from west to east: clk, rst_n,
 reg_clk, reg_rst_n, scan_en, reg_req, reg_write, reg_addr, reg_wdata,
-reg_ack, reg_rdata, scan_in and scan_out. The pin spans are in Current
-figures and the exact places in the abstract. Every stream and register port is driven by
+reg_ack, reg_rdata, and the top's own scan_in and scan_out. Each
+partition's eight scan pins (its scan_in and scan_out) sit on the south
+edge below that partition. The pin spans are in Current figures and the exact places in the abstract. Every stream and register port is driven by
 or captured in a flip-flop next to its pin.
 
 Clocks
@@ -155,9 +156,10 @@ VDD and VSS are the block's M9 straps, 1.6 um wide, running the full
 height of the block every 10 um for each net, with VSS and VDD 5 um apart.
 The abstract gives each strap as a pin. Put your bumps straight onto them.
 
-Sign-off feeds each rail over all of its M9 straps and counts the top's
-own cells. The project's own drop run of the top adds the partitions' load
-and assumes the chip's bumps:
+Sign-off feeds each rail over all of its M9 straps with ideal supplies,
+and counts the top's own cells and each partition's own power at its
+instance. The project's own drop run of the top (run top-19, not repeated
+on top-35) adds the partitions' load and assumes the chip's bumps:
 
 * bumps on a 40 um pitch for each of VDD and VSS, on one checkerboard with
   the VSS bumps 20 um from the VDD bumps in x and y, each modelled as its
@@ -349,20 +351,18 @@ Open items
 
 The block is not signed off, and these items stand open:
 
-* The flat setup slack and the core clock skew over all levels, and the
-  lane's own skew (51.5 ps against 50 ps).
-* Stepping B's new lane gate enable misses setup at SS, and stepping B has
-  not been signed off. Its database comes from the respin of top-24, so it
-  must be made again from the current stepping A before its views can be
-  handed over.
-* The partitions are rebuilt at the outlines locked at RTL freeze (lane
-  93.528 x 234.36 um, and split 67.932 x 234.36 um, both signed off),
-  and the top at 517.536 x 319.14 um (run top-32) fails sign-off on setup,
-  hold, slew, port skew and the VSS drop. Run top-33 works on each of
-  those causes, and a sign-off restricted to slack, clocks, electrical,
-  ir and routing fails it on setup alone (-23.5 ps at SS on 4
-  endpoints); it is built on split-13's views, and the split signs off
-  as split-15. Every figure in Current figures
-  changes once a top at the new outline signs off, and its views are
-  handed over only then.
-* The top's database has not been rebuilt from a clean checkout.
+* Flat timing over all levels misses setup at SS by 25.4 ps on one
+  endpoint, u_sequencer/seq_init into the split's init_request. The
+  split's timing view carries its own delays without sign-off's 5%
+  derate, so the top's sign-off reads that path with more room than the
+  flat session.
+* The core clock skew over all levels is 107.8 ps at FF against 100 ps
+  (99.4 ps at SS). The lane's own skew is 51.3 ps and the split's
+  66.6 ps, against the plan's 50 ps.
+* The split routes at 55.5% utilization against the floorplan check's
+  53% to 54%.
+* The top (run top-35) signs off, but make has not rebuilt it from a
+  clean checkout.
+* Hold at FF on the top is +1.3 ps, on a scan stitch with no cell between
+  two flops.
+* STEPB_OPEN_ITEM
