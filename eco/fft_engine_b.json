@@ -75,7 +75,8 @@
       "+test=head +seed=8",
       "+test=constant +seed=9",
       "+test=backpressure +seed=10",
-      "+test=reset_length +seed=11"
+      "+test=reset_length +seed=11",
+      "+test=head_window +seed=12"
     ]
   },
   "spec": "doc/plan.rst",

@@ -1229,6 +1229,50 @@ module fft_engine_tb;
     check_counts(2, 2);
   endtask
 
+  // window of open gates
+  localparam int OPEN_HEAD_CYCLES = 2;
+  localparam int GATE_HOLD_CYCLES = 63;
+
+  // The half of a spectrum is released, which ends the lanes' work on it, 13 cycles before the spectrum's
+  // last beat leaves an engine whose output never stalls.
+  localparam int RELEASE_TO_LAST_BEAT = 13;
+
+  // Offer a column at a set distance after the previous spectrum and check whether the gates were still open.
+  task automatic offer_after_spectrum(input int source, input int lanes_idle, input int expected);
+    longint offer_cycle;
+    offer_cycle = spectrum_end_cycle[spectra_done - 1] - RELEASE_TO_LAST_BEAT + lanes_idle;
+    while (cycle < offer_cycle - 1) begin
+      @(posedge clk);
+    end
+    arm_head();
+    send_column(source, BEATS - 1, source);
+    wait (column_start_cycle.size() == columns_sent + 1);
+    $display("tb: column offered %0d cycles after the lanes' last work, first beat taken after %0d cycles",
+             head_valid_edge - offer_cycle + lanes_idle, head_accept_edge - head_valid_edge);
+    if (head_valid_edge != offer_cycle) begin
+      fail($sformatf("tvalid first sampled at cycle %0d, %0d cycles off the probe",
+                     head_valid_edge, head_valid_edge - offer_cycle));
+    end else if (head_accept_edge - head_valid_edge != expected) begin
+      fail($sformatf("column %0d, %0d cycles after the lanes' last work: first beat taken %0d cycles after tvalid was first sampled, expected %0d",
+                     columns_sent, lanes_idle, head_accept_edge - head_valid_edge, expected));
+    end
+  endtask
+
+  task automatic test_head_window();
+    power_up(50.0);
+    configure();
+    send_column(0, BEATS - 1, 0);
+    wait_spectra(1, 3 * COLUMN_CYCLES);
+
+    // probe inside and then past the window of open gates
+    offer_after_spectrum(1, GATE_HOLD_CYCLES - 5, OPEN_HEAD_CYCLES);
+    wait_spectra(2, 3 * COLUMN_CYCLES);
+    offer_after_spectrum(2, GATE_HOLD_CYCLES + 10, HEAD_CYCLES);
+    wait_spectra(3, 3 * COLUMN_CYCLES);
+    wait_cycles(100);
+    check_counts(3, 3);
+  endtask
+
   // Main
 
   initial begin
@@ -1285,6 +1329,10 @@ module fft_engine_tb;
       "constant": begin
         watchdog_cycles = 40000;
         test_constant();
+      end
+      "head_window": begin
+        watchdog_cycles = 40000;
+        test_head_window();
       end
       default: begin
         fail($sformatf("unknown test %s", test_name));

@@ -55,10 +55,18 @@ Weaknesses that are not misses:
   u_output_port/buffer_data[9][57] to buffer_data[5][58] with no cell
   between them. That is under the ECO's 12 ps margin. The hold threshold
   round has nothing to swap there.
-- The mutants check passes, with 4 survivors in the top's draw:
-  radix4_kernel first_valid (valid stuck at 1), fft_lane read_mask[1]
-  stuck at 1, the split gate's SE inverted, and a constant bit of the
-  sequencer's half_timer. MUTANT_STATUS
+- The mutants check passes, with 4 survivors in the top's draw on
+  top-35's sign-off: radix4_kernel first_valid (valid stuck at 1),
+  fft_lane read_mask[1] stuck at 1, the split gate's SE inverted, and a
+  constant bit of the sequencer's half_timer. The new bench run
+  test=head_window fails on the last of these, applied by hand to a copy
+  of the RTL, and passes on the RTL; the mutants check itself has not run
+  again since. The other three change no output under the
+  specification: the kernel's results register is read only under
+  context flags that reset clears; the extra bank 1 reads reach no valid
+  word; and an always-open split gate only costs power, since every valid
+  bit in the split stays 0 while it would be closed. These are listed
+  here and have no test.
 - Bank timing rests on the kit's typical-only bank view, so paths through
   the banks are estimates.
 
@@ -74,7 +82,7 @@ f0eee5f).
 | target | specification | measured | source |
 |---|---|---|---|
 | column interval | at most 4,608 cycles | 4,608 | signoff bench, test=workload |
-| head of column | stepping A first beat at E + 3 on an idle engine, stepping B at E + 2 | 3 cycles, and 2 in stepping B | bench test=head, make eco-rtl |
+| head of column | stepping A first beat at E + 3 on an idle engine, stepping B at E + 2 | 3 cycles idle, and 2 in stepping B; test=head_window also holds the RTL's measured open-gate window (E + 2 at 58 cycles after the lanes' last work, E + 3 at 73) | bench test=head and test=head_window, make eco-rtl |
 | core clock at SS | 0.909 ns, no negative slack | lane-14 +4.4 ps; split-15 +2.9 ps; top-35 +10.9 ps (sign-off); flat over all levels -25.4 ps on one endpoint (open) | signoff slack; flat_timing.sh |
 | hold at FF | no negative slack | lane-14 +11.6 ps; split-15 +11.2 ps; top-35 +1.3 ps; flat +5.2 ps (func), +1.3 ps (shift) | signoff slack; flat_timing.sh |
 | scan shift at 100 MHz | timed | shift mode setup +698.2 ps at SS on top-35; all chains of every level shift in simulation on the routed netlists | signoff slack (shift), scan_shift.py |
