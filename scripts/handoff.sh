@@ -324,7 +324,7 @@ spare_item() {
     result PASS "spare map" "$out/spares.tsv, $(grep -o '[0-9]* spares, [0-9]* used in stepping B' "$work/spares.log")"
   else
     rm -f "$out/spares.tsv"
-    result FAIL "spare map" "see $work/spares.log: $(grep -m1 FAIL "$work/spares.log" | sed 's/^spare_map: //')"
+    result FAIL "spare map" "see $work/spares.log: $( (grep -m1 FAIL "$work/spares.log" || tail -n 1 "$work/spares.log") | sed 's/^spare_map: //')"
   fi
 }
 

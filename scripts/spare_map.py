@@ -201,7 +201,10 @@ def level_rows(level, facts, stepping_b=None, used=None, named=()):
     positions = chain_positions(facts)
     positions_b = chain_positions(stepping_b) if stepping_b else {}
     rows = []
-    for spare in sorted(facts["spares"], key=lambda spare: [int(part) if part.isdigit() else part
+    # Names sort by their parts, numbers by value; a number and a word at the
+    # same place (spare_0_7_sdfh_1 against spare_input_valid_and2_0) sort
+    # numbers first
+    for spare in sorted(facts["spares"], key=lambda spare: [(0, int(part), "") if part.isdigit() else (1, 0, part)
                                                             for part in spare["name"].split("_")]):
         kind = spare_kind(spare["name"])
         flop = "clock" in spare
