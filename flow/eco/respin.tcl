@@ -816,24 +816,7 @@ if {$routed} {
   foreach net [$block getNets] {
     dict set wires_before [$net getName] [wire_shape $net]
   }
-  # Hold every net that the respin did not change as the router's fixed
-  # shapes, by marking it special for the route, since the router takes a
-  # special net's wires as they stand and routes around them. Routed with
-  # them open, on top-35 the router moved 40 other nets, clock nets among
-  # them, and put 43 new V1 vias with their M1 landings on stepping A's
-  # nets, against the requirement that every layer below V1 match stepping A.
-  set held {}
-  foreach net [$block getNets] {
-    if {![$net isSpecial] && ![dict exists $changed [$net getName]] && [$net getWire] ne "NULL"} {
-      $net setSpecial
-      lappend held $net
-    }
-  }
-  puts "respin: [llength $held] nets held as they are for the detailed route"
   detailed_route -output_drc $out_dir/respin_drc.rpt -verbose 1
-  foreach net $held {
-    $net clearSpecial
-  }
   foreach net [$block getNets] {
     set name [$net getName]
     if {![dict exists $changed $name] && [dict exists $wires_before $name]
