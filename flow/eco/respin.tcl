@@ -816,24 +816,7 @@ if {$routed} {
   foreach net [$block getNets] {
     dict set wires_before [$net getName] [wire_shape $net]
   }
-  # Hold every net that the respin did not change, by giving its wire the
-  # FIXED type for the route and ROUTED again after it. Routed with those
-  # nets open, the respin of top-35 moved 40 of them, clock nets among
-  # them, and put 43 new V1 vias with their M1 landings on stepping A's
-  # nets, against the freeze below V1.
-  source [file join [file dirname [info script]] wire_type.tcl]
-  set held {}
-  foreach net [$block getNets] {
-    if {![$net isSpecial] && ![dict exists $changed [$net getName]] && [$net getWire] ne "NULL"} {
-      wire_retype $net FIXED
-      lappend held $net
-    }
-  }
-  puts "respin: [llength $held] nets held as FIXED for the detailed route"
   detailed_route -output_drc $out_dir/respin_drc.rpt -verbose 1
-  foreach net $held {
-    wire_retype $net ROUTED
-  }
   foreach net [$block getNets] {
     set name [$net getName]
     if {![dict exists $changed $name] && [dict exists $wires_before $name]
