@@ -1180,6 +1180,23 @@ those names into the ``except`` list of ``signoff/fft_engine_b.toml`` after
 each respin of a new stepping A. Nets that the router moved without being
 changed are printed apart and must not be excepted.
 
+The respin routes its changed nets with the other nets open. On top-35
+the router moved 40 of them, clock nets among them, and stepping B's
+frozen check failed on 43 new V1 vias with their M1 landings. Three ways
+of holding those nets have been tried, and none of them works yet:
+
+- Marking the nets special for the route made the router stop with
+  DRT-0218 on their guides. With the guides cleared, the router crashed
+  (signal 11) while writing pin access back.
+- Running pin_access first and then routing with ``-no_pin_access`` left
+  the new nets without access.
+- Writing each held net's wire again with the type FIXED held them: no
+  other net moved, and the frozen check passed. But sign-off then found
+  36,272 M2 Min_Area markers, about 7,000 Corner_Spacing markers, and
+  91,056 database shapes missing from the GDS. Writing the wires again
+  lost something that the probe did not catch; the probe compared only
+  the decoder's operations. The cause is not found.
+
 ``respin_timing.py`` makes the respin's connections in a session of its own
 and times, at SS with wires estimated from placement, each lane gate's ENA
 from valid_q and from lane_clock_enable, and every path through the input

@@ -341,9 +341,9 @@ power (workload, TT)                405.4 mW, idle 12.12% of full load          
                                                                                     idle on top-34
 spares                              lane 1,512, split 1,260, top 1,848 (ties        spare map, top not
                                     aside); stepping B uses 12 of the top's         yet refreshed
-stepping B enable setup at SS       -136.4 ps, the respin's own estimate on          respin of top-24,
-                                    top-24; +68.2 ps estimated on top-32's          respin_timing.py
-                                    routed top with the new spare groups
+stepping B enable setup at SS       +262.8 ps, the respin's own estimate on         respin of top-35,
+                                    top-35 (lane gate 3); +89.2 ps estimated on     respin_timing.py
+                                    stepping A before the respin
 ==================================  ==============================================  ===================
 
 Open items
@@ -365,4 +365,9 @@ The block is not signed off, and these items stand open:
   clean checkout.
 * Hold at FF on the top is +1.3 ps, on a scan stitch with no cell between
   two flops.
-* STEPB_OPEN_ITEM
+* Stepping B is not signed off. make respin on top-35 routes it to no
+  violation, with setup into the new lane gate enables at +262.8 ps at
+  SS, but the router moves 40 of stepping A's nets and adds V1 vias with
+  M1 landings on them, which the freeze below V1 forbids, and holding
+  those nets has not worked yet. Its views are not handed over, and its
+  rows in Current figures are older runs'.

@@ -81,9 +81,11 @@ fft_split  split-14  routed ECO          -20.0     -163.8    +11.9      n/a     
 top        top-32    routed ECO          -97.0     -456.0    -1.4       0             1        n/a          517.5 x 319.1
 fft_split  split-15  ECO, signoff        +2.9      0         +11.2      0             0        55.5%        67.9 x 234.4
 top        top-33    routed ECO          -23.5     -47.8     +11.6      0             0        n/a          517.5 x 319.1
-top        top-33b   routed ECO          -83.2     not read  +11.9      0             not read n/a          517.5 x 319.1
+top        top-33b   routed ECO          -83.2     not read  +11.9      0             unread   n/a          517.5 x 319.1
 top        top-34    ECO, signoff        +10.4     0         +1.3       0             209      n/a          517.5 x 319.1
 top        top-35    ECO, signoff        +10.9     0         +1.3       0             0        n/a          517.5 x 319.1
+top        top-35b   respin, signoff     not read  not read  not read   n/a           0        n/a          517.5 x 319.1
+top        top-35c   respin, signoff     not read  not read  not read   n/a           0        n/a          517.5 x 319.1
 =========  ========  ==================  ========  ========  =========  ============  =======  ===========  =============
 
 lane-10's and lane-13's rows are sign-off's, lane-11's and lane-12's their
@@ -120,7 +122,11 @@ top-34's and top-35's rows are sign-off's. top-34's DRC is its second
 round's route count, which sign-off's routing and DRC checks did not
 report; top-35 is top-34's second-round database after the route repair,
 whose count is 0, and the two threshold rounds (record The top's route
-repair).
+repair). top-35b and top-35c are stepping B, respins of top-35; DRC is
+the respin's route count. top-35b routed with the other nets open, and
+its sign-off, stopped before DRC ended, failed [frozen] on M1 alone.
+top-35c held them as FIXED wires; its sign-off passed [frozen] and slack
+and failed routing and lvs on the rewritten wires.
 Rows lane-8 and split-8 are sign-off's figures on the ECO stage (lane run 7
 and split run 7 of the ECO script as committed; lane-9 and split-9 rebuilt
 them from a clean checkout byte for byte, so they carry their figures);

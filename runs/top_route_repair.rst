@@ -117,3 +117,98 @@ swap. It is the same as on top-34 and below the ECO's 12 ps hold margin.
 A delay cell in that stitch would move cells, so it is left to a later
 ECO round and listed in the README. The mutants check passed with 4
 survivors, and the README lists them.
+
+Stepping B on top-35 (commits 741d7cb to 240926b)
+-------------------------------------------------
+
+``make respin`` on top-35's 7_eco (commit 741d7cb, three threads, 74
+minutes) joined 17 spares, changed 37 nets and routed them to 0
+violations. Its own checks passed: no cell added, removed, moved or
+resized (288,638 cells), the clock network's 1,337 nets unchanged in
+cells and connections, and no changed net on M1. Its setup estimates at
+SS (the respin's max-delay reading)::
+
+  into the lane gate enables     +262.8 ps  (u_lane_gate3/u_cell/ENA)
+  into column_short D            +355.9 ps
+  into read_data[3] D            +362.1 ps
+  from column_short              +687.8 ps
+
+The router also moved 40 nets that the respin had not changed. Stepping
+B's sign-off (``signoff run signoff/fft_engine_b.toml -j 8``, after
+``make eco-rtl``) was stopped once the result was clear. By then every
+check but DRC had run, and one had failed::
+
+  FAIL  frozen  9 of 10 items passed
+        fail layer/M1: 43 changes: clk (VIA12 new at 132.561 41.535),
+        clk_delay_registers_1_net18922 (VIA12 new at 129.969 2.115), ... and 38 more
+        note: layer/M1: frozen.except allows 27 changes
+
+The moved nets include clock nets, and their new V1 vias land on M1,
+which the requirements freeze. Three attempts to hold the unchanged nets
+during the respin's route did not give a database::
+
+  nets marked special, guides kept          the router stopped with DRT-0218 on their guides
+  nets marked special, guides cleared       37 nets routed to 0 violations in under two minutes, then
+                                            signal 11 in drt::io::Writer::updateDbAccessPoints
+  pin_access first, then -no_pin_access     DRT-0218 on the new nets' guides; with the new access
+                                            points, 134 violations midway through the first iteration (stopped)
+
+The router's reader marks a net fixed when its wire's paths have the type
+FIXED, and its writer then leaves that net's wire alone. A fourth attempt
+(commit 5d66472) wrote the wire of every unchanged net again with that
+type for the route and with ROUTED after it. On lane-14's 63,589 nets,
+every wire written again gave back the same decoder operations (probe,
+35 s). The respin of top-35 held 58,206 nets this way and routed its 37
+changed nets to 0 violations (45 after the first iteration). No other net
+moved, and it took 41 minutes on six threads.
+
+Sign-off's frozen check then named 10 stepping A nets whose M1 changed:
+lane_clock_enable, its buffered copy net16461, valid_q's true value
+u_input_port/_3609_ and seven register file decodes. Each gains a new V1
+via onto the input pin of a spare that the respin joins to it, and the
+respin lists each in its ``frozen except`` line. They now stand in the
+except list of signoff/fft_engine_b.toml with their reasons.
+
+``signoff run signoff/fft_engine_b.toml -j 14 --record``, after ``make
+eco-rtl``, on that database::
+
+  PASS  frozen    10 of 10 items passed (the except list allows 37 changes)
+  PASS  bench 16 of 16, slack 33 of 33, electrical, clocks, power, ir, mutants, and 13 more
+  FAIL  routing   4 of 20 items passed: M2 Min_Area 36,272, Corner_Spacing M2 523, M3 4,934,
+                  M4 1,405, M5 139, and end-of-line and spacing markers on M2 and M4
+  FAIL  lvs       6 of 7 items passed: gds/wires, 91,056 wires, vias or pins of the database
+                  missing from the GDS, on M2 at 0.000 0.000 um and others
+
+Writing the wires again damaged them in a way that the probe, which
+compared only the decoder's operations, did not show. The cause is not
+found. The respin is back to the open route (commit 240926b), and
+stepping B is not signed off.
+
+Stepping B's own checks, run one by one as scripts/own_checks_b.sh runs
+them, used that sign-off's netlist and parasitics. The netlist is the
+respin's and is sound. The parasitics come from the damaged wires, so the
+flat figures below are indicative only::
+
+  flat timing, func SS     WNS -25.9 ps on one endpoint (seq_init into the split, as on stepping A)
+  flat timing, FF          func hold +6.2 ps; shift hold +1.3 ps; shift SS setup +698.2 ps
+  flat skew                99.1 ps at SS, 107.6 ps at FF
+  four-state reset, gates  PASS, 54 of 54 signals known in every cycle after reset
+  scan shift, top          STEPB_SCAN
+  idle power               stopped, since its parasitics come from the damaged wires
+
+Release runs on top-35's databases
+----------------------------------
+
+``signoff run signoff/LEVEL.toml --release -j 4`` (partitions, started at
+commit e3d0d58) and ``-j 6`` (top, started from the tree of commit
+cd7fb13, whose changes to that commit were documents), each with its own
+output folder::
+
+  SIGNOFF PASS fft_lane: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    setup_slack_ns=0.004398 hold_slack_ns=0.011633 power_mw=83.479 (18 minutes)
+  SIGNOFF PASS fft_split: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    setup_slack_ns=0.002877 hold_slack_ns=0.011179 power_mw=41.06 (12 minutes)
+  SIGNOFF PASS fft_engine: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+    setup_slack_ns=0.010892 hold_slack_ns=0.001331 power_mw=405.42 (74 minutes)
+
+These ran before the bench gained test=head_window (commit 4d7ce0e).

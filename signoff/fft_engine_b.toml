@@ -33,6 +33,23 @@ except = [
   # the early-end condition and the core reset, read by the column_short logic
   "column_short_event",
   "core_rst_n",
+  # stepping A nets that the respin joins to spare inputs, each with a new V1
+  # via onto the spare's pin (make respin prints them as "respin: frozen
+  # except"; their names come from synthesis): the lane gates' enable and
+  # its buffered copy, into the OR gates that form each gate's new enable
+  "lane_clock_enable",
+  "net16461",
+  # valid_q's true value, into the new gate enable
+  "u_input_port._3609_",
+  # the register file's clearing write and STATUS read decodes, into the
+  # column_short logic and read_data[3]
+  "u_register_file._0257_",
+  "u_register_file._0259_",
+  "u_register_file._0864_",
+  "u_register_file._1038_",
+  "u_register_file._1245_",
+  "u_register_file._1248_",
+  "u_register_file._1277_",
 ]
 reason = "stepping B joins spare cells that stepping A placed and tied; only the nets of those spares change, on M2 and above, with new V1 vias onto their pins"
 

@@ -23,11 +23,11 @@ figure and its cause. Each level's own `signoff run` gives SIGNOFF PASS:
 | fft_lane | lane-14 (rebuilt byte for byte as lane-15) | flow 2136593, ECO c6ec7f4, sign-off e1b2e80 | SIGNOFF PASS; setup +4.4 ps at SS, hold +11.6 ps at FF |
 | fft_split | split-15 | flow 1e7fdab, ECO 9a93f82, sign-off 064b7c4 | SIGNOFF PASS, also with `--release`; setup +2.9 ps, hold +11.2 ps |
 | fft_engine, stepping A | top-35 | flow 6e9f404, ECO rounds 1bd4b23, route repair and threshold rounds 741d7cb | SIGNOFF PASS at 741d7cb (29 checks); setup +10.9 ps, hold +1.3 ps |
-| fft_engine, stepping B | see below | respin at STEPB_COMMIT | STEPB_VERDICT |
+| fft_engine, stepping B | respin of top-35 | respin at 741d7cb to 240926b | not signed off: with the other nets open, [frozen] fails on M1 (43 new V1 vias on 40 nets that the router moved); with them held as FIXED wires, [frozen] passes but routing and lvs fail on damaged wires |
 
 Closed in the latest runs (records in runs/): the top at its outline
 signs off, with no router violation after the route repair (record The
-top's route repair), port skew 21.3 ps against 45.45 ps and the drop at
+top's route repair, and the own checks on the routed top), port skew 21.3 ps against 45.45 ps and the drop at
 1.59% (VDD) and 1.77% (VSS) against 2%. Every own check that reads the
 top passes on top-35 except flat timing: floorplan, SLVT share, spares,
 respin readiness and its timing estimate (+89.2 ps), four-state reset and
@@ -47,7 +47,15 @@ Open (signoff/pending):
   check's 53% to 54%.
 - top_rebuild: make has not rebuilt the top from a clean checkout. top-35
   was built stage by stage at the commits above.
-- stepping_b_timing: STEPB_PENDING
+- stepping_b: make respin joins the spares beside the root gates and
+  routes stepping B to 0 violations, and its setup estimates pass
+  (+262.8 ps into the lane gate enables). The router must hold stepping
+  A's other nets, and three ways of doing that have failed. With the nets
+  open, the frozen check fails on M1. Marked special, they stop the
+  router. Rewritten as FIXED wires, the frozen check passes, but the
+  wires come out damaged, and routing and LVS fail. Stepping B's own
+  checks and hand-off views wait on it (record The top's route repair,
+  and the own checks on the routed top).
 
 Weaknesses that are not misses:
 
@@ -70,7 +78,13 @@ Weaknesses that are not misses:
 - Bank timing rests on the kit's typical-only bank view, so paths through
   the banks are estimates.
 
-`signoff run --release`: RELEASE_STATUS
+`signoff run --release` on top-35's databases: fft_lane gives SIGNOFF
+PASS (29 checks) and fft_split SIGNOFF PASS (29 checks), both started at
+commit e3d0d58, and fft_engine gives SIGNOFF PASS (30 checks), started
+from the tree of commit cd7fb13 (records in build/signoff/*_release).
+These runs came before the bench gained test=head_window (commit 4d7ce0e).
+Stepping B has not been run with `--release`. Release 1.0 is not declared,
+because the items above stay open.
 
 ## Targets and results
 
@@ -114,7 +128,7 @@ whose files, settings or tools changed (scripts/stage.py).
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: reference model, function checks with coverage and mutants on every level, the lane through global placement and the split through its floorplan, each with its early sign-off and floorplan check, the check seen to fail on a bad setting and a narrow outline, and the top synthesized on the floorplanned partitions' views with its early sign-off (14 minutes on a clean clone with an empty HOME, commit 989d56b) |
+| `make ci` | the test command: reference model, function checks with coverage and mutants on every level, the lane through global placement and the split through its floorplan, each with its early sign-off and floorplan check, the check seen to fail on a bad setting and a narrow outline, and the top synthesized on the floorplanned partitions' views with its early sign-off (883 s on a clean clone of commit 729df2f with an empty HOME) |
 | `make bench` | the top-level testbench runs |
 | `make bench256` | the same bench at 256 points a lane |
 | `make unit` | unit tests of the multiplier, lane, split and a top-level smoke run |
@@ -124,6 +138,7 @@ whose files, settings or tools changed (scripts/stage.py).
 | `scripts/route_picture.sh LEVEL [STAGE]` | the small layout picture of a routed level under runs/ |
 | `make fft_engine-final` | the partitions' views, then the top from RTL to GDS |
 | `make signoff` | every level to GDS, stepping B's respin, `signoff run` on each level and on stepping B, the project's own checks (floorplan, flat timing, idle power, scan shift, four-state reset, respin readiness, SLVT share, spares), and the hand-off views |
+| `bash scripts/own_checks_b.sh` | flat timing, scan shift, four-state reset and idle power on stepping B, from its sign-off's netlist and parasitics (build/signoff/fft_engine_b) |
 | `make eco-rtl`, `make respin` | stepping B's patch run on a copy of the RTL, and its metal respin of the top |
 | `make handoff` | GDS, abstract, netlist, SPEF and Liberty models at SS, TT and FF for each level and both steppings, stand-alone SDC for both modes, and the spare map (build/handoff) |
 
