@@ -181,7 +181,12 @@ eco-rtl``, on that database::
 
 Writing the wires again damaged them in a way that the probe, which
 compared only the decoder's operations, did not show. The cause is not
-found. The respin is back to the open route (commit 240926b), and
+found. The likely suspect is the patches. The decoder's patch rectangle
+has no Tcl binding, so the rewrite read each patch from the wire's shape
+with the decoder's junction id, and the probe read it back the same way.
+A wrong rectangle therefore passes the probe. The 36,272 Min_Area
+markers on M2 and the shapes at 0,0 fit patches that were lost or moved.
+That is an inference and has not been checked. The respin is back to the open route (commit 240926b), and
 stepping B is not signed off.
 
 Stepping B's own checks, run one by one as scripts/own_checks_b.sh runs
