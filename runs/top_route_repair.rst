@@ -198,7 +198,7 @@ flat figures below are indicative only::
   flat timing, FF          func hold +6.2 ps; shift hold +1.3 ps; shift SS setup +698.2 ps
   flat skew                99.1 ps at SS, 107.6 ps at FF
   four-state reset, gates  PASS, 54 of 54 signals known in every cycle after reset
-  scan shift, top          STEPB_SCAN
+  scan shift, top          PASS, every chain; chain 20 (scan_in[20]) 2,397 cycles with the column_short flop (59 min)
   idle power               stopped, since its parasitics come from the damaged wires
 
 Release runs on top-35's databases
