@@ -794,29 +794,59 @@ if {$routed} {
 puts "respin: [dict size $changed] nets changed, $rewired of them had wires"
 
 # Route the changed nets in detail
-# The router may move other nets too, so every net's wire is compared with
-# its stepping A wire afterwards.
+# Every net that the respin did not change is held for the route: its wire's
+# paths take the type FIXED, which the router routes around and writes back
+# as it was, and take their own types again after it. Routed with those nets
+# open, the respin of top-35 moved 40 of them, clock nets among them, and put
+# 43 new V1 vias with their M1 landings on stepping A's nets, against the
+# freeze below V1. Each held net's raw wire stream, path types aside, is
+# compared with its stepping A stream after each step, so that a net that
+# the router moved, or that the rewrite changed, fails the respin.
+source [file join [file dirname [info script]] wire_type.tcl]
 proc wire_shape {net} {
-  set wire [$net getWire]
-  if {$wire eq "NULL"} {
-    return ""
-  }
-  set decoder [odb::dbWireDecoder]
-  $decoder begin $wire
-  set text ""
-  while {[set op [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
-    append text $op [$decoder getPoint]
-  }
-  zlib crc32 $text
+  zlib crc32 [wire_raw [$net getWire]]
 }
 
 set rerouted {}
+set unrestored 0
 if {$routed} {
   set wires_before {}
   foreach net [$block getNets] {
     dict set wires_before [$net getName] [wire_shape $net]
   }
+  set held {}
+  set rewritten 0
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [dict exists $changed [$net getName]] || [$net getWire] eq "NULL"} {
+      continue
+    }
+    dict set held [$net getName] [list $net [wire_path_types [$net getWire]]]
+    wire_retype $net FIXED
+    if {[wire_shape $net] ne [dict get $wires_before [$net getName]]
+        || [lsort -unique [wire_path_types [$net getWire]]] ne "FIXED"} {
+      incr rewritten
+    }
+  }
+  if {$rewritten} {
+    utl::error FLW 917 "respin: $rewritten held nets' wires changed when written as FIXED"
+  }
+  puts "respin: [dict size $held] nets held as FIXED for the detailed route, each wire's raw stream unchanged"
   detailed_route -output_drc $out_dir/respin_drc.rpt -verbose 1
+  dict for {name item} $held {
+    lassign $item net types
+    if {[$net getWire] ne "NULL" && [llength [wire_path_types [$net getWire]]] == [llength $types]} {
+      wire_retype $net $types
+    }
+  }
+  set restored 0
+  dict for {name item} $held {
+    lassign $item net types
+    if {[$net getWire] ne "NULL" && [wire_path_types [$net getWire]] eq $types} {
+      incr restored
+    }
+  }
+  puts "respin: $restored of [dict size $held] held nets back to their own path types"
+  set unrestored [expr {[dict size $held] - $restored}]
   foreach net [$block getNets] {
     set name [$net getName]
     if {![dict exists $changed $name] && [dict exists $wires_before $name]
@@ -926,6 +956,17 @@ switch -- $fault {
 }
 
 set failures 0
+# Check that the route held stepping A's other nets
+if {$unrestored} {
+  incr failures
+  puts "respin: FAIL $unrestored held nets did not take their own path types again"
+}
+if {[dict size $rerouted]} {
+  incr failures
+  puts "respin: FAIL [dict size $rerouted] nets that the respin did not change have other wires than in stepping A"
+} elseif {$routed} {
+  puts "respin: PASS every net that the respin did not change has its stepping A wire"
+}
 # Check the new logic
 # The new enables and next states are computed from the cells as connected
 # now, over the registers and nets that they read.

@@ -63,18 +63,16 @@ Weaknesses that are not misses:
   u_output_port/buffer_data[9][57] to buffer_data[5][58] with no cell
   between them. That is under the ECO's 12 ps margin. The hold threshold
   round has nothing to swap there.
-- The mutants check passes, with 4 survivors in the top's draw on
-  top-35's sign-off: radix4_kernel first_valid (valid stuck at 1),
-  fft_lane read_mask[1] stuck at 1, the split gate's SE inverted, and a
-  constant bit of the sequencer's half_timer. The new bench run
-  test=head_window fails on the last of these, applied by hand to a copy
-  of the RTL, and passes on the RTL; the mutants check itself has not run
-  again since. The other three change no output under the
-  specification: the kernel's results register is read only under
-  context flags that reset clears; the extra bank 1 reads reach no valid
-  word; and an always-open split gate only costs power, since every valid
-  bit in the split stays 0 while it would be closed. These are listed
-  here and have no test.
+- The mutants check passes on the top with 3 survivors (its run at
+  commit c8d08cc, with the bench run test=head_window): radix4_kernel
+  first_valid (valid stuck at 1), fft_lane read_mask[1] stuck at 1, and
+  the split gate's SE inverted. The run on top-35's sign-off had a fourth,
+  a constant bit of the sequencer's half_timer, which test=head_window now
+  kills. The three left change no output under the specification: the
+  kernel's results register is read only under context flags that reset
+  clears; the extra bank 1 reads reach no valid word; and an always-open
+  split gate only costs power, since every valid bit in the split stays 0
+  while it would be closed. These are listed here and have no test.
 - Bank timing rests on the kit's typical-only bank view, so paths through
   the banks are estimates.
 
