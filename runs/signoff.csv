@@ -18,6 +18,25 @@ fft_engine,setup_slack_ns,0.010892
 fft_engine,synth_cells,39156
 fft_engine,timed_endpoints,32951
 fft_engine,wire_length_um,767058
+fft_engine_b,bench_busy_end_ns,17205.8
+fft_engine_b,bench_busy_start_ns,13012.5
+fft_engine_b,bench_column_cycles,4608
+fft_engine_b,bench_head_cycles,2
+fft_engine_b,bench_idle_end_ns,26324.9
+fft_engine_b,bench_idle_start_ns,24505.1
+fft_engine_b,cell_area_um2,7647.55
+fft_engine_b,core_area_um2,163364
+fft_engine_b,die_area_um2,165166
+fft_engine_b,excepted_endpoints,300
+fft_engine_b,exceptions,8
+fft_engine_b,hold_slack_ns,0.001331
+fft_engine_b,max_delays_ns,0.909
+fft_engine_b,period_ns,0.909
+fft_engine_b,power_mw,405.425
+fft_engine_b,setup_slack_ns,0.010801
+fft_engine_b,synth_cells,58898
+fft_engine_b,timed_endpoints,32955
+fft_engine_b,wire_length_um,767444
 fft_lane,bench_busy_end_ns,17205.8
 fft_lane,bench_busy_start_ns,13012.5
 fft_lane,bench_column_cycles,4608
