@@ -73,7 +73,7 @@ Stepping B's sign-off
 
 ``make eco-rtl`` (the patched bench and the lane gate probe pass, head of
 column 2 cycles), then ``signoff run signoff/fft_engine_b.toml -j 8
---record`` on top-35d (commit 3b3c3ea, 62 minutes)::
+--record`` on top-35d (commit 3b3c3ea, 67 minutes)::
 
   PASS  frozen       10 of 10 items passed
         note: layer/M1: frozen.except allows 37 changes
