@@ -86,6 +86,7 @@ top        top-34    ECO, signoff        +10.4     0         +1.3       0       
 top        top-35    ECO, signoff        +10.9     0         +1.3       0             0        n/a          517.5 x 319.1
 top        top-35b   respin, signoff     not read  not read  not read   n/a           0        n/a          517.5 x 319.1
 top        top-35c   respin, signoff     not read  not read  not read   n/a           0        n/a          517.5 x 319.1
+top        top-35d   respin, signoff     +10.8     0         +1.3       n/a           0        n/a          517.5 x 319.1
 =========  ========  ==================  ========  ========  =========  ============  =======  ===========  =============
 
 lane-10's and lane-13's rows are sign-off's, lane-11's and lane-12's their
@@ -127,6 +128,9 @@ the respin's route count. top-35b routed with the other nets open, and
 its sign-off, stopped before DRC ended, failed [frozen] on M1 alone.
 top-35c held them as FIXED wires; its sign-off passed [frozen] and slack
 and failed routing and lvs on the rewritten wires.
+top-35d held them as FIXED wires read from the raw wire stream, and its
+row is sign-off's, which passes (record Stepping B with stepping A's nets
+held).
 Rows lane-8 and split-8 are sign-off's figures on the ECO stage (lane run 7
 and split run 7 of the ECO script as committed; lane-9 and split-9 rebuilt
 them from a clean checkout byte for byte, so they carry their figures);
@@ -186,6 +190,9 @@ Records
   round at the top.
 * ``top_route_repair.rst``: top-34's own checks and top-35, the router's
   leftover violations, the route repair and the hold threshold round.
+* ``stepping_b.rst``: top-35d, the fault in the FIXED rewrite's patches,
+  the respin that holds stepping A's nets, stepping B's sign-off and own
+  checks, and stepping A's release run with test=head_window.
 * ``closure.rst``: lane-9, split-9, top-25, top-26 and top-cg1, the clean
   checkout's rebuild of the partitions, the fifth ECO round against the
   port skew window and the slew limits, and the first attempt at the top's

@@ -187,7 +187,9 @@ with the decoder's junction id, and the probe read it back the same way.
 A wrong rectangle therefore passes the probe. The 36,272 Min_Area
 markers on M2 and the shapes at 0,0 fit patches that were lost or moved.
 That is an inference and has not been checked. The respin is back to the open route (commit 240926b), and
-stepping B is not signed off.
+stepping B is not signed off. (The record Stepping B with stepping A's
+nets held later confirms the patches as the cause, and signs stepping B
+off as run top-35d.)
 
 Stepping B's own checks, run one by one as scripts/own_checks_b.sh runs
 them, used that sign-off's netlist and parasitics. The netlist is the

@@ -23,40 +23,38 @@ figure and its cause. Each level's own `signoff run` gives SIGNOFF PASS:
 | fft_lane | lane-14 (rebuilt byte for byte as lane-15) | flow 2136593, ECO c6ec7f4, sign-off e1b2e80 | SIGNOFF PASS; setup +4.4 ps at SS, hold +11.6 ps at FF |
 | fft_split | split-15 | flow 1e7fdab, ECO 9a93f82, sign-off 064b7c4 | SIGNOFF PASS, also with `--release`; setup +2.9 ps, hold +11.2 ps |
 | fft_engine, stepping A | top-35 | flow 6e9f404, ECO rounds 1bd4b23, route repair and threshold rounds 741d7cb | SIGNOFF PASS at 741d7cb (29 checks); setup +10.9 ps, hold +1.3 ps |
-| fft_engine, stepping B | respin of top-35 | respin at 741d7cb to 240926b | not signed off: with the other nets open, [frozen] fails on M1 (43 new V1 vias on 40 nets that the router moved); with them held as FIXED wires, [frozen] passes but routing and lvs fail on damaged wires |
+| fft_engine, stepping B | top-35d, `make respin` on top-35 | respin and sign-off 3b3c3ea | SIGNOFF PASS at 3b3c3ea (30 checks, [frozen] against top-35 among them); setup +10.8 ps, hold +1.3 ps, head of column 2 cycles |
 
-Closed in the latest runs (records in runs/): the top at its outline
-signs off, with no router violation after the route repair (record The
-top's route repair, and the own checks on the routed top), port skew 21.3 ps against 45.45 ps and the drop at
-1.59% (VDD) and 1.77% (VSS) against 2%. Every own check that reads the
-top passes on top-35 except flat timing: floorplan, SLVT share, spares,
-respin readiness and its timing estimate (+89.2 ps), four-state reset and
-scan shift through all chains (top-34's netlist, which top-35 keeps byte
-for byte), and idle power (12.12% on top-34).
+Closed in the latest runs (records in runs/): stepping B signs off. The
+respin now holds every net of stepping A that it does not change as a
+FIXED wire for its route, and compares each held net's raw wire stream
+before and after; the earlier rewrite had read every patch as an empty
+box at the origin (record Stepping B with stepping A's nets held). On
+stepping B, four-state reset and scan shift through every chain pass,
+with the column_short flop in chain 20. The top at its outline signs off
+(record The top's route repair, and the own checks on the routed top),
+port skew 21.3 ps against 45.45 ps and the drop at 1.59% (VDD) and 1.77%
+(VSS) against 2%, and `--release` passes on it with the bench run
+test=head_window. Every own check that reads the top passes on top-35
+except flat timing: floorplan, SLVT share, spares, respin readiness and
+its timing estimate (+89.2 ps), four-state reset and scan shift through
+all chains (top-34's netlist, which top-35 keeps byte for byte), and idle
+power (12.12% on top-34).
 
 Open (signoff/pending):
 
 - flat_timing: over all levels, setup at SS misses by 25.4 ps on one
   endpoint, u_sequencer/seq_init into the split, because the split's
   timing view carries its own delays without sign-off's 5% derate.
+  Stepping B misses by 25.9 ps on the same endpoint.
 - core_skew: the core domain spreads 99.4 ps at SS (within 100 ps) and
-  107.8 ps at FF.
+  107.8 ps at FF (stepping B 99.1 and 107.6 ps).
 - partition_skew: the lane's skew is 51.3 ps and the split's 66.6 ps,
   against the plan's 50 ps. Sign-off does not judge it.
 - split_utilization: the split routes at 55.5%, over the floorplan
   check's 53% to 54%.
 - top_rebuild: make has not rebuilt the top from a clean checkout. top-35
   was built stage by stage at the commits above.
-- stepping_b: make respin joins the spares beside the root gates and
-  routes stepping B to 0 violations, and its setup estimates pass
-  (+262.8 ps into the lane gate enables). The router must hold stepping
-  A's other nets, and three ways of doing that have failed. With the nets
-  open, the frozen check fails on M1. Marked special, they stop the
-  router. Rewritten as FIXED wires, the frozen check passes, but the
-  wires come out damaged, and routing and LVS fail. Stepping B's own
-  checks and hand-off views wait on it (record The top's route repair,
-  and the own checks on the routed top).
-
 Weaknesses that are not misses:
 
 - Hold at FF on the top is +1.3 ps, on a scan stitch from
