@@ -295,10 +295,11 @@ database and netlists. The mean clock arrivals were measured on it in one
 STA session for each corner, with that corner's Liberty, the partitions'
 timing views, sign-off's parasitics and propagated clocks, and they agree
 with sign-off's own means to 0.1 ps. The partitions' figures are from runs
-lane-14 and split-15. Stepping B's are still from the respin of top-24 and
-the estimate on top-32's routed top, until stepping B is made again from
-the current stepping A. Two rows of the top, the drop with the partitions
-and the spares, have not been refreshed, and their source says so.
+lane-14 and split-15. Stepping B's are from run top-35d, make respin on
+top-35, and its sign-off (record Stepping B with stepping A's nets held).
+The spares are counted in the hand-off's spare map from these databases.
+One row, the drop of the top with the partitions, has not been refreshed,
+and its source says so.
 
 ==================================  ==============================================  ===================
 figure                              value                                           source
@@ -331,7 +332,7 @@ flat timing over all levels         setup -25.4 ps at SS (one endpoint,         
 core clock skew, flat               99.4 ps at SS, 107.8 ps at FF, against 100 ps   top-35, flat_timing
 scan chain lengths (flops)          lanes 1,039 to 1,040, split 575 to 576, top     top-35
                                     2,396, 2,396 and 2,397 on clk, 75 on reg_clk
-stepping B chain change             scan_in[20] grows from 2,396 to 2,397 flops     respin of top-24
+stepping B chain change             scan_in[20] grows from 2,396 to 2,397 flops     top-35d
 static drop, top                    VDD 1.59%, VSS 1.77% (the top's cells, and      top-35 sign-off
                                     each partition's own power at its instance)
 static drop, top with partitions    VDD 1.33%, VSS 1.62% (bump footprints)          top-19, own run,
@@ -339,11 +340,14 @@ static drop, top with partitions    VDD 1.33%, VSS 1.62% (bump footprints)      
 static drop, partitions             lane 0.45%, split 0.29%                         lane-14, split-15
 power (workload, TT)                405.4 mW, idle 12.12% of full load              top-35 sign-off,
                                                                                     idle on top-34
-spares                              lane 1,512, split 1,260, top 1,848 (ties        spare map, top not
-                                    aside); stepping B uses 12 of the top's         yet refreshed
-stepping B enable setup at SS       +262.8 ps, the respin's own estimate on         respin of top-35,
-                                    top-35 (lane gate 3); +89.2 ps estimated on     respin_timing.py
+spares                              lane 1,575, split 1,274, top 1,740 (ties        spare map of
+                                    aside); stepping B uses 17 of the top's         top-35 and top-35d
+stepping B enable setup at SS       +262.8 ps, the respin's own estimate on         top-35d, respin
+                                    top-35d (lane gate 3); +89.2 ps estimated on
                                     stepping A before the respin
+stepping B sign-off                 setup +10.8 ps at SS, hold +1.3 ps at FF, port  top-35d sign-off
+                                    skew 21.3 ps, drop VDD 1.59% and VSS 1.77%,
+                                    405.4 mW
 ==================================  ==============================================  ===================
 
 Open items
@@ -365,9 +369,6 @@ The block is not signed off, and these items stand open:
   clean checkout.
 * Hold at FF on the top is +1.3 ps, on a scan stitch with no cell between
   two flops.
-* Stepping B is not signed off. make respin on top-35 routes it to no
-  violation, with setup into the new lane gate enables at +262.8 ps at
-  SS, but the router moves 40 of stepping A's nets and adds V1 vias with
-  M1 landings on them, which the freeze below V1 forbids, and holding
-  those nets has not worked yet. Its views are not handed over, and its
-  rows in Current figures are older runs'.
+* Stepping B (run top-35d) signs off, but the flat timing and the core
+  skew above hold for it too (setup -25.9 ps on the same endpoint, skew
+  107.6 ps at FF), since it cannot change a cell.

@@ -2,6 +2,7 @@
 # Idle power against full load
 
 import argparse
+import hashlib
 import json
 import os
 import re
@@ -70,6 +71,9 @@ def parse_arguments():
     parser.add_argument("--limit", type=float, default=15.0, help="idle power as a percentage of full load")
     parser.add_argument("--scope", default="idle_power_replay/dut", help="the engine's scope in the dump")
     parser.add_argument("--threads", type=int, default=2)
+    parser.add_argument("--rtl-copy", type=Path, default=ROOT,
+                        help="folder whose rtl/ and tb/ the workload is recorded on, such as stepping B's patched "
+                             "copy that make eco-rtl writes (build/eco); the replay compares the netlists with it")
     return parser.parse_args()
 
 
@@ -144,11 +148,11 @@ DUMP_BLOCK = """\
 """
 
 
-def bench_with_dump(folder):
+def bench_with_dump(folder, root):
     # Copy the testbench with a dump of its own signals
     # The dump stays out of tb/, because the bench itself must write no file.
     folder.mkdir(parents=True, exist_ok=True)
-    text = (ROOT / "tb/fft_engine_tb.sv").read_text()
+    text = (root / "tb/fft_engine_tb.sv").read_text()
     if "  // Main\n" not in text:
         fail("the testbench has no '// Main' section to put the dump ahead of")
     copy = folder / "fft_engine_tb.sv"
@@ -160,12 +164,22 @@ def bench_with_dump(folder):
 
 def record_workload(arguments):
     # Build the testbench on the RTL with its own signals traced
-    rtl = sorted((ROOT / "rtl").glob("*.sv"))
-    sources = [ROOT / "rtl/fft_pkg.sv"] + [path for path in rtl if path.name != "fft_pkg.sv"]
-    sources.append(ROOT / "tb/models/fakeram_256x64.v")
+    root = arguments.rtl_copy.resolve()
+    rtl = sorted((root / "rtl").glob("*.sv"))
+    if not rtl:
+        fail(f"no RTL in {root / 'rtl'}")
+    sources = [root / "rtl/fft_pkg.sv"] + [path for path in rtl if path.name != "fft_pkg.sv"]
+    sources.append(root / "tb/models/fakeram_256x64.v")
     sources.append(FLOW_HOME / "platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v")
-    sources.append(bench_with_dump(arguments.out / "rtl"))
+    sources.append(bench_with_dump(arguments.out / "rtl", root))
+    say(f"recording the workload on the RTL in {root}")
     binary = arguments.out / "rtl/fft_engine_tb"
+    # The build is named by its sources' paths and contents, since a copy of
+    # the RTL can be older than a build from another copy
+    stamp = arguments.out / "rtl/sources.txt"
+    listing = "".join(f"{source} {hashlib.sha256(source.read_bytes()).hexdigest()}\n" for source in sources)
+    if not stamp.exists() or stamp.read_text() != listing:
+        binary.unlink(missing_ok=True)
     if not newer(binary, sources):
         say("building the testbench on the RTL")
         command = ["verilator", "--binary", "--timing", "--assert", "--trace", "--trace-depth", "1", "-Wno-fatal",
@@ -174,6 +188,7 @@ def record_workload(arguments):
         if run(command, arguments.out / "rtl_build.log") != 0 or not binary.exists():
             tail(arguments.out / "rtl_build.log")
             fail("building the testbench on the RTL")
+        stamp.write_text(listing)
 
     # Run the workload and record the ports
     plusargs = workload_plusargs()

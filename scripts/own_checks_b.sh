@@ -16,10 +16,10 @@ lane=build/fft_lane/results/asap7/fft_lane/base/7_eco
 split=build/fft_split/results/asap7/fft_split/base/7_eco
 status=0
 
-for file in "$signoff_b/layout/final.v" "$signoff_b/parasitics/SS.spef" "$signoff_b/parasitics/FF.spef" \
+for file in build/eco/rtl/fft_engine.sv "$signoff_b/layout/final.v" "$signoff_b/parasitics/SS.spef" "$signoff_b/parasitics/FF.spef" \
     "$signoff_b/parasitics/TT.spef" "$lane.v" "$lane.spef" "$split.v" "$split.spef"; do
   if [[ ! -f $file ]]; then
-    echo "own_checks_b: $file is missing; run make respin and stepping B's sign-off first"
+    echo "own_checks_b: $file is missing; run make eco-rtl, make respin and stepping B's sign-off first"
     exit 1
   fi
 done
@@ -44,7 +44,10 @@ for level in fft_lane fft_split; do
   ln -sf "$(realpath "$base.v")" "$out/netlists/$level.v"
   ln -sf "$(realpath "$base.spef")" "$out/netlists/$level.spef"
 done
-python3 scripts/idle_power.py --netlists "$out/netlists" --out "$out/idle_power" || status=1
+# The workload is recorded on stepping B's patched RTL (make eco-rtl), since
+# the replay holds the netlists to the RTL's outputs, and stepping B's head
+# of column is a cycle earlier than stepping A's
+python3 scripts/idle_power.py --netlists "$out/netlists" --rtl-copy build/eco --out "$out/idle_power" || status=1
 
 if [[ $status -ne 0 ]]; then
   echo "own_checks_b: FAILED"
