@@ -117,6 +117,40 @@ parasitics of stepping B's sign-off::
   flat timing, FF          func hold +6.2 ps; shift hold +1.3 ps; shift SS setup +698.2 ps
   flat skew                99.1 ps at SS, 107.6 ps at FF
 
+  idle power               first run: FAIL, the busy replay found 2,052 mismatches in 23,005
+                           output comparisons, since it held stepping B's netlists to stepping
+                           A's RTL; with --rtl-copy build/eco (commit c5e729b): PASS,
+                           0 mismatches in both replays, busy 189.70 mW, idle 22.99 mW,
+                           12.12% against 15%
+
 Flat timing and skew fail on stepping B as on stepping A, on the same
 endpoint and by the same cause (signoff/pending, flat_timing and
-core_skew). Stepping B cannot move a cell, so it cannot fix them.
+core_skew). Stepping B cannot change a cell, so it cannot fix them.
+
+In the flat session at SS on top-35, with the top's cells on that path
+swapped by hand for their SLVT flavours (same footprint, so no cell or
+wire would move), the endpoint's slack goes from -25.4 ps to +87.4 ps
+and the flat WNS to +2.9 ps::
+
+  u_sequencer/_0864_   INVx4_ASAP7_75t_R   to INVx4_ASAP7_75t_SL
+  place16462           BUFx3_ASAP7_75t_L   to BUFx3_ASAP7_75t_SL
+  place16461           BUFx3_ASAP7_75t_L   to BUFx3_ASAP7_75t_SL
+  wire19140, wire19139, wire19138  BUFx12f_ASAP7_75t_R  to BUFx12f_ASAP7_75t_SL
+
+Resizing the first three buffers to BUFx4f_ASAP7_75t_SL instead gives
++50.3 ps. Hold was not read after either swap. The swap was not applied:
+it changes stepping A, whose sign-off, and stepping B's respin and
+sign-off, would then have to run again (about three hours in all).
+
+Hand-off
+--------
+
+``make handoff`` (20 minutes) on top-35, top-35d, lane-14 and split-15::
+
+  handoff: 39 passed, 0 failed, manifest in build/handoff/MANIFEST.txt
+  PASS  spare map   build/handoff/spares.tsv, 5250 spares, 17 used in stepping B
+
+By kind, ties aside: lane 1,575, split 1,274, top 1,740. The split's map
+also lists two BUFx4 cells, spare_6_1_clock9545 and spare_6_3_clock9546,
+whose names begin with spare_ but whose cell is of no spare kind; they are
+listed as other and were not looked into.

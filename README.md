@@ -30,8 +30,9 @@ respin now holds every net of stepping A that it does not change as a
 FIXED wire for its route, and compares each held net's raw wire stream
 before and after; the earlier rewrite had read every patch as an empty
 box at the origin (record Stepping B with stepping A's nets held). On
-stepping B, four-state reset and scan shift through every chain pass,
-with the column_short flop in chain 20. The top at its outline signs off
+stepping B, four-state reset, scan shift through every chain (the
+column_short flop in chain 20) and idle power (12.12%) pass, and flat
+timing misses as on stepping A. The top at its outline signs off
 (record The top's route repair, and the own checks on the routed top),
 port skew 21.3 ps against 45.45 ps and the drop at 1.59% (VDD) and 1.77%
 (VSS) against 2%, and `--release` passes on it with the bench run
@@ -71,6 +72,11 @@ Weaknesses that are not misses:
   clears; the extra bank 1 reads reach no valid word; and an always-open
   split gate only costs power, since every valid bit in the split stays 0
   while it would be closed. These are listed here and have no test.
+  Stepping B's draw keeps the fourth as well (survivor 28, the
+  half_timer bit): its bench expects the first beat at E + 2 on both
+  sides of the open-gate window, because stepping B's gates open on the
+  valid input. Whether that bit changes any output of stepping B was not
+  looked into.
 - Bank timing rests on the kit's typical-only bank view, so paths through
   the banks are estimates.
 
@@ -87,7 +93,8 @@ because the items above stay open.
 Figures name their run (runs/README.rst). The partitions' figures come from
 lane-14 and split-15, and the top's from top-35 (sign-off and own checks
 at 741d7cb; scan shift and four-state on top-34's identical netlist at
-f0eee5f).
+f0eee5f). Stepping B's come from top-35d (make respin and sign-off at
+3b3c3ea, idle power at c5e729b).
 
 | target | specification | measured | source |
 |---|---|---|---|
@@ -104,7 +111,7 @@ f0eee5f).
 | routing layers | partitions M1-M6, top M1-M7 | signal wires within M2-M7 on top-35, within M2-M6 on the partitions | floorplan check |
 | static IR drop | 3% (2% top, 1% partition) | lane-14 0.45%; split-15 0.29%; top-35 VDD 1.59%, VSS 1.77%, with each partition's own power at its instance | signoff ir |
 | skew | within 100 ps over the core domain, 50 ps in a partition | flat 99.4 ps at SS and 107.8 ps at FF (open); lane-14 51.3 ps, split-15 66.6 ps (open); port skew 21.3 ps on top-35 against 45.45 ps | flat_timing.sh, signoff clocks |
-| idle power | at most 15% of full load | 12.12% on top-34 | idle_power.py |
+| idle power | at most 15% of full load | 12.12% on top-34; 12.12% on stepping B (top-35d) | idle_power.py |
 | power | reported | 405.4 mW at TT on the workload (top-35, partitions' own runs included) | signoff power |
 | spare cells | 2% of cell area, 30 um coverage | lane 2.45%, 21.4 um; split 2.47%, 21.3 um; top 2.58%, 23.5 um | spare_coverage.py |
 | DRC and LVS | clean | every level: DRC deck and LVS pass, router 0 violations (top-35 after the route repair) | signoff drc, lvs, routing |
