@@ -103,6 +103,17 @@ signoff/fft_engine.toml --release -j 6``, from the tree of commit
     setup_slack_ns=0.010892 hold_slack_ns=0.001331 power_mw=405.42
   PASS  mutants      2 of 2 items passed (survivors 4, 8 and 13)
 
+Stepping B with ``--release`` (``signoff run signoff/fft_engine_b.toml
+--release -j 6``, started on the tree that commit 14806b9 then recorded,
+79 minutes)::
+
+  SIGNOFF PASS fft_engine_b: 31 passed; not applicable: antenna, rebuilt, faults
+  PASS  mutants      2 of 2 items passed (survivors 4, 8, 13 and 28)
+
+Survivor 28, the half_timer bit that test=head_window kills on stepping
+A, survives in stepping B's draw: stepping B's bench expects the first
+beat at E + 2 on both sides of the open-gate window.
+
 Stepping B's own checks
 -----------------------
 

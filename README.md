@@ -80,13 +80,15 @@ Weaknesses that are not misses:
 - Bank timing rests on the kit's typical-only bank view, so paths through
   the banks are estimates.
 
-`signoff run --release` on top-35's databases: fft_lane gives SIGNOFF
-PASS (29 checks) and fft_split SIGNOFF PASS (29 checks), both started at
-commit e3d0d58, and fft_engine gives SIGNOFF PASS (30 checks), started
-from the tree of commit cd7fb13 (records in build/signoff/*_release).
-These runs came before the bench gained test=head_window (commit 4d7ce0e).
-Stepping B has not been run with `--release`. Release 1.0 is not declared,
-because the items above stay open.
+`signoff run --release`: fft_lane gives SIGNOFF PASS (29 checks) and
+fft_split SIGNOFF PASS (29 checks) on lane-14 and split-15, both started
+at commit e3d0d58, before the bench gained test=head_window (commit
+4d7ce0e). fft_engine gives SIGNOFF PASS (30 checks) on top-35 from the
+tree of commit 3b3c3ea, with test=head_window, and stepping B SIGNOFF
+PASS (31 checks) on top-35d from the tree of commit 14806b9 (records in
+build/signoff/*_release; record Stepping B with stepping A's nets held).
+Release 1.0 is not declared, because the items above stay open, and make
+has not rebuilt the top from a clean checkout.
 
 ## Targets and results
 
@@ -131,7 +133,7 @@ whose files, settings or tools changed (scripts/stage.py).
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: reference model, function checks with coverage and mutants on every level, the lane through global placement and the split through its floorplan, each with its early sign-off and floorplan check, the check seen to fail on a bad setting and a narrow outline, and the top synthesized on the floorplanned partitions' views with its early sign-off (883 s on a clean clone of commit 729df2f with an empty HOME) |
+| `make ci` | the test command: reference model, function checks with coverage and mutants on every level, the lane through global placement and the split through its floorplan, each with its early sign-off and floorplan check, the check seen to fail on a bad setting and a narrow outline, and the top synthesized on the floorplanned partitions' views with its early sign-off (1,026 s on a clean clone of commit 9caf7c5 with an empty HOME) |
 | `make bench` | the top-level testbench runs |
 | `make bench256` | the same bench at 256 points a lane |
 | `make unit` | unit tests of the multiplier, lane, split and a top-level smoke run |
