@@ -149,7 +149,9 @@ and the flat WNS to +2.9 ps::
   wire19140, wire19139, wire19138  BUFx12f_ASAP7_75t_R  to BUFx12f_ASAP7_75t_SL
 
 Resizing the first three buffers to BUFx4f_ASAP7_75t_SL instead gives
-+50.3 ps. Hold was not read after either swap. The swap was not applied:
++50.3 ps. In the flat session at FF, the threshold swap leaves the
+flat hold WNS at +5.2 ps, and the shortest path through place16461 has
++220.4 ps; hold after the resize was not read. The swap was not applied:
 it changes stepping A, whose sign-off, and stepping B's respin and
 sign-off, would then have to run again (about three hours in all).
 
