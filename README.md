@@ -47,7 +47,10 @@ Open (signoff/pending):
 - flat_timing: over all levels, setup at SS misses by 25.4 ps on one
   endpoint, u_sequencer/seq_init into the split, because the split's
   timing view carries its own delays without sign-off's 5% derate.
-  Stepping B misses by 25.9 ps on the same endpoint.
+  Stepping B misses by 25.9 ps on the same endpoint. In the flat session,
+  swapping six top cells on that path to SLVT, which moves no cell,
+  gives +87.4 ps there and a flat WNS of +2.9 ps; it is not applied,
+  since it changes stepping A and so stepping B too.
 - core_skew: the core domain spreads 99.4 ps at SS (within 100 ps) and
   107.8 ps at FF (stepping B 99.1 and 107.6 ps).
 - partition_skew: the lane's skew is 51.3 ps and the split's 66.6 ps,
@@ -56,6 +59,7 @@ Open (signoff/pending):
   check's 53% to 54%.
 - top_rebuild: make has not rebuilt the top from a clean checkout. top-35
   was built stage by stage at the commits above.
+
 Weaknesses that are not misses:
 
 - Hold at FF on the top is +1.3 ps, on a scan stitch from
