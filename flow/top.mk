@@ -93,9 +93,10 @@ top_eco_repair_stamp = --inputs $(addprefix $(TOP_RESULTS)/7_eco_2.,odb sdc spef
 top_eco_stamp = --inputs $(addprefix $(TOP_RESULTS)/7_eco_3.,odb sdc spef) \
   flow/common/eco_hold_vt.tcl flow/common/eco_vt_round.tcl flow/common/eco_gds.mk \
   flow/fft_engine/eco.mk flow/fft_engine/eco_round.sdc $(VIEW_FILES) $(PARTITION_DATABASES) $(FLOW_INPUTS) \
+  $(FLAT_ROUND_INPUTS) \
   --outputs $(TOP_RESULTS)/7_eco.odb $(TOP_RESULTS)/7_eco.gds \
   --setting 'threads=$(TOP_THREADS)' 'dont_use=$(TOP_DONT_USE)' 'stage=$(PARTITION_STAGE)' \
-  'hold_round=1 threshold_round=1'
+  'hold_round=1 threshold_round=1' 'flat_round margin=$(ECO_FLAT_MARGIN) cells=$(ECO_FLAT_CELLS) hold=$(ECO_FLAT_HOLD_MARGIN)'
 
 fft_engine-final: fft_engine-views
 	@if $(STAGE) fresh fft_engine-final $(top_final_stamp); then :; else \
@@ -143,7 +144,30 @@ top_route_repair = $(TOP_FLOW) -f $(CURDIR)/flow/fft_engine/eco.mk run RUN_SCRIP
 top_hold_round = $(TOP_FLOW) -f $(CURDIR)/flow/fft_engine/eco.mk run RUN_SCRIPT=$(CURDIR)/flow/common/eco_hold_vt.tcl \
   RUN_LOG_NAME_STEM=7_eco_4 ECO_INPUT=7_eco_3 ECO_OUTPUT=7_eco_4 FLOW_SDC_FILE=flow/fft_engine/eco_round.sdc
 top_vt_round = $(TOP_FLOW) -f $(CURDIR)/flow/fft_engine/eco.mk run RUN_SCRIPT=$(CURDIR)/flow/common/eco_vt_round.tcl \
-  RUN_LOG_NAME_STEM=7_eco ECO_INPUT=7_eco_4 ECO_OUTPUT=7_eco FLOW_SDC_FILE=flow/fft_engine/eco_round.sdc
+  RUN_LOG_NAME_STEM=7_eco_5 ECO_INPUT=7_eco_4 ECO_OUTPUT=7_eco_5 FLOW_SDC_FILE=flow/fft_engine/eco_round.sdc
+
+# The flat threshold round (flow/fft_engine/eco_flat_select.tcl) times the
+# threshold round's stage flat with the partitions' netlists and parasitics,
+# swaps top cells on the flat setup paths under ECO_FLAT_MARGIN at SS to
+# SLVT where hold at FF keeps ECO_FLAT_HOLD_MARGIN (the ECO's hold margin),
+# and writes the last stage, 7_eco, with those swaps
+# (flow/fft_engine/eco_flat_apply.tcl). Neither moves a cell or a wire.
+ECO_FLAT_MARGIN ?= 10
+ECO_FLAT_CELLS ?= 3
+ECO_FLAT_HOLD_MARGIN ?= 12
+FLAT_SWAPS = $(TOP_RESULTS)/7_eco_flat_swaps.txt
+partition_netlist = build/$(1)/results/asap7/$(1)/base/$(PARTITION_STAGE)
+# The partitions' netlists and parasitics come from the databases that the
+# stamp reads already.
+FLAT_ROUND_INPUTS = scripts/flat_session.tcl flow/fft_engine/eco_flat.sh flow/fft_engine/eco_flat_select.tcl \
+  flow/fft_engine/eco_flat_apply.tcl 'constraints/fft_engine_*.sdc'
+top_flat_select = FLAT_NETLIST_fft_lane=$(call partition_netlist,fft_lane).v FLAT_SPEF_fft_lane=$(call partition_netlist,fft_lane).spef \
+  FLAT_NETLIST_fft_split=$(call partition_netlist,fft_split).v FLAT_SPEF_fft_split=$(call partition_netlist,fft_split).spef \
+  ECO_FLAT_MARGIN=$(ECO_FLAT_MARGIN) ECO_FLAT_CELLS=$(ECO_FLAT_CELLS) ECO_HOLD_MARGIN=$(ECO_FLAT_HOLD_MARGIN) \
+  bash flow/fft_engine/eco_flat.sh $(TOP_RESULTS) 7_eco_5 $(FLAT_SWAPS) $(TOP_BUILD)/logs/asap7/fft_engine/base $(TOP_THREADS)
+top_flat_apply = $(TOP_FLOW) -f $(CURDIR)/flow/fft_engine/eco.mk run RUN_SCRIPT=$(CURDIR)/flow/fft_engine/eco_flat_apply.tcl \
+  RUN_LOG_NAME_STEM=7_eco ECO_INPUT=7_eco_5 ECO_OUTPUT=7_eco ECO_FLAT_SWAPS=$(CURDIR)/$(FLAT_SWAPS) \
+  FLOW_SDC_FILE=flow/fft_engine/eco_round.sdc
 
 # The two rounds, the route repair and the stages after it carry stamps of
 # their own, so that a change to one runs it and those after it again from
@@ -168,6 +192,8 @@ fft_engine-eco: fft_engine-eco-repair
 	@if $(STAGE) fresh fft_engine-eco $(top_eco_stamp); then :; else \
 	  $(top_hold_round) && \
 	  $(top_vt_round) && \
+	  $(top_flat_select) && \
+	  $(top_flat_apply) && \
 	  $(TOP_FLOW) -f $(CURDIR)/flow/common/eco_gds.mk eco-gds && \
 	  $(STAGE) done fft_engine-eco $(top_eco_stamp); fi
 
