@@ -326,9 +326,9 @@ setup slack at SS                   top +10.9 ps (top-35), lane +4.4 ps, split  
                                     +2.9 ps (split-15)
 hold slack at FF                    top +1.3 ps (top-35), lane +11.6 ps, split      sign-off
                                     +11.2 ps
-flat timing over all levels         setup -25.4 ps at SS (one endpoint,             top-35, flat_timing
-                                    u_split/init_request), hold at FF +5.2 ps
-                                    in func and +1.3 ps in shift
+flat timing over all levels         setup +2.9 ps at SS (-25.4 ps on top-35         top-36, flat_timing
+                                    before the flat threshold round), hold at
+                                    FF +5.2 ps in func and +1.3 ps in shift
 core clock skew, flat               99.4 ps at SS, 107.8 ps at FF, against 100 ps   top-35, flat_timing
 scan chain lengths (flops)          lanes 1,039 to 1,040, split 575 to 576, top     top-35
                                     2,396, 2,396 and 2,397 on clk, 75 on reg_clk
@@ -355,11 +355,11 @@ Open items
 
 The block is not signed off, and these items stand open:
 
-* Flat timing over all levels misses setup at SS by 25.4 ps on one
-  endpoint, u_sequencer/seq_init into the split's init_request. The
-  split's timing view carries its own delays without sign-off's 5%
-  derate, so the top's sign-off reads that path with more room than the
-  flat session.
+* Flat timing over all levels passes setup and hold on top-36, top-35
+  with the top's flat threshold round (four buffers on
+  u_sequencer/seq_init's path to SLVT). Every other figure below is
+  top-35's, which top-36 repeats in sign-off. Stepping B's flat timing
+  was measured on top-35d (-25.9 ps on that endpoint), not on top-36b.
 * The core clock skew over all levels is 107.8 ps at FF against 100 ps
   (99.4 ps at SS). The lane's own skew is 51.3 ps and the split's
   66.6 ps, against the plan's 50 ps.

@@ -87,6 +87,8 @@ top        top-35    ECO, signoff        +10.9     0         +1.3       0       
 top        top-35b   respin, signoff     not read  not read  not read   n/a           0        n/a          517.5 x 319.1
 top        top-35c   respin, signoff     not read  not read  not read   n/a           0        n/a          517.5 x 319.1
 top        top-35d   respin, signoff     +10.8     0         +1.3       n/a           0        n/a          517.5 x 319.1
+top        top-36    ECO, signoff        +10.9     0         +1.3       0             0        n/a          517.5 x 319.1
+top        top-36b   respin, signoff     +10.8     0         +1.3       n/a           0        n/a          517.5 x 319.1
 =========  ========  ==================  ========  ========  =========  ============  =======  ===========  =============
 
 lane-10's and lane-13's rows are sign-off's, lane-11's and lane-12's their
@@ -130,7 +132,9 @@ top-35c held them as FIXED wires; its sign-off passed [frozen] and slack
 and failed routing and lvs on the rewritten wires.
 top-35d held them as FIXED wires read from the raw wire stream, and its
 row is sign-off's, which passes (record Stepping B with stepping A's nets
-held).
+held). top-36 is top-35 with the flat threshold round's four swaps, and
+top-36b stepping B made again from it; both rows are sign-off's (record
+The top's flat threshold round).
 Rows lane-8 and split-8 are sign-off's figures on the ECO stage (lane run 7
 and split run 7 of the ECO script as committed; lane-9 and split-9 rebuilt
 them from a clean checkout byte for byte, so they carry their figures);
@@ -190,6 +194,8 @@ Records
   round at the top.
 * ``top_route_repair.rst``: top-34's own checks and top-35, the router's
   leftover violations, the route repair and the hold threshold round.
+* ``flat_round.rst``: top-36 and top-36b, the flat threshold round and
+  flat timing with it.
 * ``stepping_b.rst``: top-35d, the fault in the FIXED rewrite's patches,
   the respin that holds stepping A's nets, stepping B's sign-off and own
   checks, and stepping A's release run with test=head_window.

@@ -32,7 +32,7 @@ fft_engine_b,exceptions,8
 fft_engine_b,hold_slack_ns,0.001331
 fft_engine_b,max_delays_ns,0.909
 fft_engine_b,period_ns,0.909
-fft_engine_b,power_mw,405.425
+fft_engine_b,power_mw,405.426
 fft_engine_b,setup_slack_ns,0.010801
 fft_engine_b,synth_cells,58898
 fft_engine_b,timed_endpoints,32955

@@ -10,7 +10,7 @@ port on its own clock. The engine has three levels: the top (fft_engine)
 over four lane partitions (fft_lane) and one split partition (fft_split),
 with 46 SRAM banks in all.
 
-![routed top-35 (commit 741d7cb): four lanes and the split over the 83 um strip](runs/fft_engine_route.png)
+![routed top-35 (commit 741d7cb), whose cells and wires top-36 keeps: four lanes and the split over the 83 um strip](runs/fft_engine_route.png)
 
 ## Status
 
@@ -22,43 +22,51 @@ figure and its cause. Each level's own `signoff run` gives SIGNOFF PASS:
 |---|---|---|---|
 | fft_lane | lane-14 (rebuilt byte for byte as lane-15) | flow 2136593, ECO c6ec7f4, sign-off e1b2e80 | SIGNOFF PASS; setup +4.4 ps at SS, hold +11.6 ps at FF |
 | fft_split | split-15 | flow 1e7fdab, ECO 9a93f82, sign-off 064b7c4 | SIGNOFF PASS, also with `--release`; setup +2.9 ps, hold +11.2 ps |
-| fft_engine, stepping A | top-35 | flow 6e9f404, ECO rounds 1bd4b23, route repair and threshold rounds 741d7cb | SIGNOFF PASS at 741d7cb (29 checks); setup +10.9 ps, hold +1.3 ps |
-| fft_engine, stepping B | top-35d, `make respin` on top-35 | respin and sign-off 3b3c3ea | SIGNOFF PASS at 3b3c3ea (30 checks, [frozen] against top-35 among them); setup +10.8 ps, hold +1.3 ps, head of column 2 cycles |
+| fft_engine, stepping A | top-36 (top-35 with the flat threshold round) | flow 6e9f404, ECO rounds 1bd4b23, route repair 741d7cb, hold, threshold and flat threshold rounds 22d179c | SIGNOFF PASS at 22d179c (29 checks); setup +10.9 ps, hold +1.3 ps |
+| fft_engine, stepping B | top-36b, `make respin` on top-36 | respin and sign-off 22d179c | SIGNOFF PASS at 22d179c (30 checks, [frozen] against top-36 among them); setup +10.8 ps, hold +1.3 ps, head of column 2 cycles |
 
-Closed in the latest runs (records in runs/): stepping B signs off. The
-respin now holds every net of stepping A that it does not change as a
-FIXED wire for its route, and compares each held net's raw wire stream
-before and after; the earlier rewrite had read every patch as an empty
-box at the origin (record Stepping B with stepping A's nets held). On
-stepping B, four-state reset, scan shift through every chain (the
-column_short flop in chain 20) and idle power (12.12%) pass, and flat
-timing misses as on stepping A. The top at its outline signs off
-(record The top's route repair, and the own checks on the routed top),
-port skew 21.3 ps against 45.45 ps and the drop at 1.59% (VDD) and 1.77%
-(VSS) against 2%, and `--release` passes on it with the bench run
-test=head_window. Every own check that reads the top passes on top-35
-except flat timing: floorplan, SLVT share, spares, respin readiness and
-its timing estimate (+89.2 ps), four-state reset and scan shift through
-all chains (top-34's netlist, which top-35 keeps byte for byte), and idle
-power (12.12% on top-34).
+Closed in the latest runs (records in runs/): flat setup. The top's ECO
+stage now ends with a flat threshold round, which times the top flat with
+the partitions and swaps top cells on the flat setup paths to SLVT, with
+no cell or wire moved (record The top's flat threshold round). On top-35's
+stage it swapped four buffers on u_sequencer/seq_init's path into the
+split: that endpoint went from -25.4 to +50.5 ps, and flat timing on
+top-36 passes setup and hold in both modes at both corners (setup +2.9 ps
+at SS, hold +5.2 ps func and +1.3 ps shift at FF). The flat check still
+fails at FF, on skew alone (core_skew). The round's rerun of the hold and
+threshold rounds gave top-35's database byte for byte, so top-36 is top-35
+with four new masters. On top-36, sign-off passes with the figures of
+top-35 (port skew 21.3 ps against 45.45 ps, the drop at 1.59% VDD and
+1.77% VSS against 2%, 405.4 mW), four-state reset passes, and idle power
+passes at 12.12% (busy 189.70 mW, idle 22.99 mW). Stepping B was made
+again from top-36 (top-36b: the same 37 nets changed, 17 spares, 0
+violations after the second route iteration, every held net's wire
+unchanged) and signs off. Not run on top-36 or top-36b: scan shift (run
+on top-34's netlist, whose chains top-36 keeps, and on top-35d), stepping
+B's own checks (flat timing, four-state, scan shift and idle power ran on
+top-35d), the hand-off views (written from top-35 and top-35d), and the
+`--release` runs (passed on top-35 and top-35d). Earlier: the respin
+holds every net of stepping A that it does not change as a FIXED wire
+(record Stepping B with stepping A's nets held), and the top at its
+outline signs off (record The top's route repair, and the own checks on
+the routed top).
 
 Open (signoff/pending):
 
-- flat_timing: over all levels, setup at SS misses by 25.4 ps on one
-  endpoint, u_sequencer/seq_init into the split, because the split's
-  timing view carries its own delays without sign-off's 5% derate.
-  Stepping B misses by 25.9 ps on the same endpoint. In the flat session,
-  swapping six top cells on that path to SLVT, which moves no cell,
-  gives +87.4 ps there and a flat WNS of +2.9 ps; it is not applied,
-  since it changes stepping A and so stepping B too.
 - core_skew: the core domain spreads 99.4 ps at SS (within 100 ps) and
-  107.8 ps at FF (stepping B 99.1 and 107.6 ps).
+  107.8 ps at FF on top-36 (stepping B, top-35d: 99.1 and 107.6 ps). It is
+  the only miss of the flat timing check on top-36.
 - partition_skew: the lane's skew is 51.3 ps and the split's 66.6 ps,
   against the plan's 50 ps. Sign-off does not judge it.
 - split_utilization: the split routes at 55.5%, over the floorplan
   check's 53% to 54%.
 - top_rebuild: make has not rebuilt the top from a clean checkout. top-35
-  was built stage by stage at the commits above.
+  was built stage by stage at the commits above; top-36's last stage ran
+  by make at 22d179c on it. A clean rebuild of the partitions was started
+  in a folder of its own: the split's flow reproduced split-15's routed
+  database byte for byte (same MD5 of 6_final.odb), and the lane's
+  detailed route was stopped twice by the kernel's out-of-memory killer
+  while the top's sign-offs ran beside it.
 
 Weaknesses that are not misses:
 
@@ -91,23 +99,24 @@ at commit e3d0d58, before the bench gained test=head_window (commit
 tree of commit 3b3c3ea, with test=head_window, and stepping B SIGNOFF
 PASS (31 checks) on top-35d from the tree of commit 14806b9 (records in
 build/signoff/*_release; record Stepping B with stepping A's nets held).
-Release 1.0 is not declared, because the items above stay open, and make
+These release runs were not repeated on top-36 and top-36b. Release 1.0 is not declared, because the items above stay open, and make
 has not rebuilt the top from a clean checkout.
 
 ## Targets and results
 
 Figures name their run (runs/README.rst). The partitions' figures come from
-lane-14 and split-15, and the top's from top-35 (sign-off and own checks
-at 741d7cb; scan shift and four-state on top-34's identical netlist at
-f0eee5f). Stepping B's come from top-35d (make respin and sign-off at
-3b3c3ea, idle power at c5e729b).
+lane-14 and split-15, and the top's from top-36 (sign-off, flat timing,
+four-state reset and idle power at 22d179c; the other own checks on
+top-35 at 741d7cb, and scan shift on top-34's netlist at f0eee5f).
+Stepping B's come from top-36b (make respin and sign-off at 22d179c) and
+its own checks from top-35d (3b3c3ea, idle power at c5e729b).
 
 | target | specification | measured | source |
 |---|---|---|---|
 | column interval | at most 4,608 cycles | 4,608 | signoff bench, test=workload |
 | head of column | stepping A first beat at E + 3 on an idle engine, stepping B at E + 2 | 3 cycles idle, and 2 in stepping B; test=head_window also holds the RTL's measured open-gate window (E + 2 at 58 cycles after the lanes' last work, E + 3 at 73) | bench test=head and test=head_window, make eco-rtl |
-| core clock at SS | 0.909 ns, no negative slack | lane-14 +4.4 ps; split-15 +2.9 ps; top-35 +10.9 ps (sign-off); flat over all levels -25.4 ps on one endpoint (open) | signoff slack; flat_timing.sh |
-| hold at FF | no negative slack | lane-14 +11.6 ps; split-15 +11.2 ps; top-35 +1.3 ps; flat +5.2 ps (func), +1.3 ps (shift) | signoff slack; flat_timing.sh |
+| core clock at SS | 0.909 ns, no negative slack | lane-14 +4.4 ps; split-15 +2.9 ps; top-36 +10.9 ps (sign-off); flat over all levels +2.9 ps on top-36 (-25.4 ps on top-35) | signoff slack; flat_timing.sh |
+| hold at FF | no negative slack | lane-14 +11.6 ps; split-15 +11.2 ps; top-36 +1.3 ps; flat +5.2 ps (func), +1.3 ps (shift) on top-36 | signoff slack; flat_timing.sh |
 | scan shift at 100 MHz | timed | shift mode setup +698.2 ps at SS on top-35; all chains of every level shift in simulation on the routed netlists | signoff slack (shift), scan_shift.py |
 | SLVT share | at most 28% a level | lane-14 26.9%; split-15 27.4%; top-35 16.1% | slvt_share.py |
 | partition utilization | 54% (the floorplan check holds 53% to 54%) | lane-14 53.7%; split-15 55.5% (open) | check_floorplan.py |
@@ -116,9 +125,9 @@ f0eee5f). Stepping B's come from top-35d (make respin and sign-off at
 | pin sides | input west, output east, register port and clocks south | every port on its edge | floorplan check |
 | routing layers | partitions M1-M6, top M1-M7 | signal wires within M2-M7 on top-35, within M2-M6 on the partitions | floorplan check |
 | static IR drop | 3% (2% top, 1% partition) | lane-14 0.45%; split-15 0.29%; top-35 VDD 1.59%, VSS 1.77%, with each partition's own power at its instance | signoff ir |
-| skew | within 100 ps over the core domain, 50 ps in a partition | flat 99.4 ps at SS and 107.8 ps at FF (open); lane-14 51.3 ps, split-15 66.6 ps (open); port skew 21.3 ps on top-35 against 45.45 ps | flat_timing.sh, signoff clocks |
-| idle power | at most 15% of full load | 12.12% on top-34; 12.12% on stepping B (top-35d) | idle_power.py |
-| power | reported | 405.4 mW at TT on the workload (top-35, partitions' own runs included) | signoff power |
+| skew | within 100 ps over the core domain, 50 ps in a partition | flat 99.4 ps at SS and 107.8 ps at FF on top-36 (open); lane-14 51.3 ps, split-15 66.6 ps (open); port skew 21.3 ps on top-35 against 45.45 ps | flat_timing.sh, signoff clocks |
+| idle power | at most 15% of full load | 12.12% on top-36 (busy 189.70 mW, idle 22.99 mW); 12.12% on stepping B (top-35d) | idle_power.py |
+| power | reported | 405.4 mW at TT on the workload (top-36, partitions' own runs included) | signoff power |
 | spare cells | 2% of cell area, 30 um coverage | lane 2.45%, 21.4 um; split 2.47%, 21.3 um; top 2.58%, 23.5 um | spare_coverage.py |
 | DRC and LVS | clean | every level: DRC deck and LVS pass, router 0 violations (top-35 after the route repair) | signoff drc, lvs, routing |
 | bench, coverage, mutants | all runs pass; 90% lines and branches | every bench run; coverage and mutants pass on every level | signoff on every level |
@@ -143,7 +152,7 @@ whose files, settings or tools changed (scripts/stage.py).
 | `make unit` | unit tests of the multiplier, lane, split and a top-level smoke run |
 | `make reference` | the reference model's checks against a direct transform |
 | `make fft_lane-final` (also `fft_split-`) | a partition from RTL to GDS |
-| `make fft_lane-eco` (also `fft_split-`, `fft_engine-`) | the scripted ECO on a routed level (stage 7_eco). Each partition's runs two repair rounds, the second on the first one's extraction (7_eco_1); the split's then ends with a threshold round that moves no cell and no wire (7_eco_2 to 7_eco). The top's runs two rounds: each trims the trunks' delay buffers on the routed parasitics and brings the port registers into the skew window before its repairs; the first routes every net again, and the second, with slew held to 300 ps, only the nets that it changed (7_eco_1, 7_eco_2). A route repair then routes again the nets that the second round's route left in violation (7_eco_3), and a hold threshold round and a threshold round swap flavours without moving a cell or wire (7_eco_4, 7_eco). The rounds, the repair and the stages after it carry stamps of their own |
+| `make fft_lane-eco` (also `fft_split-`, `fft_engine-`) | the scripted ECO on a routed level (stage 7_eco). Each partition's runs two repair rounds, the second on the first one's extraction (7_eco_1); the split's then ends with a threshold round that moves no cell and no wire (7_eco_2 to 7_eco). The top's runs two rounds: each trims the trunks' delay buffers on the routed parasitics and brings the port registers into the skew window before its repairs; the first routes every net again, and the second, with slew held to 300 ps, only the nets that it changed (7_eco_1, 7_eco_2). A route repair then routes again the nets that the second round's route left in violation (7_eco_3), a hold threshold round and a threshold round swap flavours without moving a cell or wire (7_eco_4, 7_eco_5), and a flat threshold round swaps top cells on the flat setup paths over all levels to SLVT (7_eco). The rounds, the repair and the stages after it carry stamps of their own |
 | `scripts/route_picture.sh LEVEL [STAGE]` | the small layout picture of a routed level under runs/ |
 | `make fft_engine-final` | the partitions' views, then the top from RTL to GDS |
 | `make signoff` | every level to GDS, stepping B's respin, `signoff run` on each level and on stepping B, the project's own checks (floorplan, flat timing, idle power, scan shift, four-state reset, respin readiness, SLVT share, spares), and the hand-off views |
