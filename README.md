@@ -53,6 +53,8 @@ the routed top).
 
 Open (signoff/pending):
 
+- flat_timing_b: stepping B's flat timing and other own checks were last run on
+  top-35d, not on top-36b.
 - core_skew: the core domain spreads 99.4 ps at SS (within 100 ps) and
   107.8 ps at FF on top-36 (stepping B, top-35d: 99.1 and 107.6 ps). It is
   the only miss of the flat timing check on top-36.
