@@ -8,8 +8,10 @@ cells = 36000
 [limits]
 ir_drop_pct = 2.0
 
+# The requirements give each level its layers, for its supply as well as its signals.
 [routing]
 top_layer = "M7"
+top_supply_layer = "M7"
 
 [[timing.clock]]
 name = "clk"

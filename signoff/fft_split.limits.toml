@@ -5,8 +5,10 @@ cells = 40000
 [limits]
 ir_drop_pct = 1.0
 
+# The requirements give each level its layers, for its supply as well as its signals.
 [routing]
 top_layer = "M6"
+top_supply_layer = "M6"
 
 [power]
 macro_mw = { fakeram_256x64 = 3.0 }
