@@ -40,7 +40,10 @@ FLOW_INPUTS = $(FLOW_HOME)/Makefile $(FLOW_HOME)/scripts/*.tcl $(FLOW_HOME)/scri
   $(FLOW_HOME)/platforms/asap7/config.mk
 PARTITION_FLOW_TCL = $(addprefix flow/common/,chains.tcl cts_post.tcl cts_pre.tcl macros.tcl outline.tcl \
   pdn.tcl pins.tcl post_place.tcl scan.tcl spares.tcl settings.mk)
-final_stamp = --inputs 'rtl/*.sv' designs/$(1).json 'constraints/$(1)*.sdc' flow/$(1)/config.mk \
+# A partition's stamp reads only the RTL that its synthesis reads, so that
+# a change to the top's RTL leaves the partitions' layouts in place.
+partition_rtl = $(shell python3 -c "import json; print(' '.join(json.load(open('designs/$(1).json'))['files']))")
+final_stamp = --inputs $(call partition_rtl,$(1)) 'constraints/$(1)*.sdc' flow/$(1)/config.mk \
   $(PARTITION_FLOW_TCL) $(FLOW_INPUTS) \
   --outputs $(call partition_results,$(1))/6_final.odb $(call partition_results,$(1))/6_final.gds \
   --setting 'threads=$($(1)_THREADS)' 'dont_use=$(PARTITION_DONT_USE)'
