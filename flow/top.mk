@@ -72,7 +72,7 @@ fft_engine-cts: fft_engine-views
 # The partitions' GDS, which the top's GDS takes in, come from the
 # databases that the stamps read.
 TOP_FLOW_TCL = $(addprefix flow/fft_engine/,config.mk outline.tcl macros.tcl scan.tcl pdn.tcl pins.tcl \
-  pre_place.tcl spare_groups.tcl regions.tcl release_regions.tcl risers.tcl riser_taps.tcl trunks.tcl clock_routes.tcl final_pre.tcl) \
+  pre_place.tcl spare_groups.tcl regions.tcl release_regions.tcl risers.tcl riser_taps.tcl trunks.tcl clock_routes.tcl) \
   $(addprefix flow/common/,cts_pre.tcl chains.tcl cts_post.tcl spares.tcl)
 top_final_stamp = --inputs 'rtl/*.sv' designs/fft_engine.json 'constraints/fft_engine*.sdc' $(TOP_FLOW_TCL) \
   $(VIEW_FILES) $(PARTITION_DATABASES) $(FLOW_INPUTS) \

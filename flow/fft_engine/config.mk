@@ -141,7 +141,6 @@ export PRE_GLOBAL_ROUTE_TCL = flow/fft_engine/clock_routes.tcl
 export DETAILED_ROUTE_END_ITERATION = 7
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
-export PRE_FINAL_REPORT_TCL = flow/fft_engine/final_pre.tcl
 
 # The top's GDS carries the partitions' routed layouts, from the stage that
 # wrote their views.

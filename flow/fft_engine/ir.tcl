@@ -16,16 +16,12 @@ set supply 0.7
 set_pdnsim_net_voltage -net VDD -voltage $supply
 set_pdnsim_net_voltage -net VSS -voltage 0
 
-# Give M8 and M9 the extraction rules' resistance, because the platform leaves
-# them at zero and the solver stops on that.
-set_layer_rc -layer M8 -resistance 8.4e-3 -capacitance 0
-set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 0
-
 # Report the top's own power
 estimate_parasitics -placement
 report_power
 
-# Write the bump footprints as source points on the M9 straps
+# Write the bump footprints as source points on the M7 straps, the grid's
+# pins
 set bump_pitch 40.0
 set pad_size 16.0
 set point_step 2.0
@@ -35,7 +31,7 @@ proc write_sources {net_name x_offset y_offset file_name} {
     set straps {}
     foreach swire [[$block findNet $net_name] getSWires] {
         foreach wire [$swire getWires] {
-            if {![$wire isVia] && [[$wire getTechLayer] getName] eq "M9"} {
+            if {![$wire isVia] && [[$wire getTechLayer] getName] eq "M7"} {
                 lappend straps [list [$wire xMin] [$wire yMin] [$wire xMax] [$wire yMax]]
             }
         }
@@ -66,7 +62,7 @@ proc write_sources {net_name x_offset y_offset file_name} {
         }
     }
     close $channel
-    puts "ir: $net_name $bumps bumps as $points source points on M9"
+    puts "ir: $net_name $bumps bumps as $points source points on M7"
 }
 
 # Place VDD and VSS bumps on one checkerboard

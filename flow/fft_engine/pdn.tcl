@@ -7,7 +7,9 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # standard cell rails and top straps
-define_pdn_grid -name top -voltage_domains CORE -pins M9
+# The grid and its pins end on M7, the top's last layer, so that the chip
+# can run its own M8 and M9 grid over the engine.
+define_pdn_grid -name top -voltage_domains CORE -pins M7
 add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 # M5 and M6 straps carry the rails up to M7. On top-30 the rails
@@ -23,18 +25,12 @@ add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpin
 add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 4.856 -pitch 10.8 -offset 2.7
-add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 3.4 -pitch 10 -offset 2.5
-add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 3.4 -pitch 10 -offset 2.5
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}
 add_pdn_connect -grid top -layers {M5 M6}
 # Space the M6 to M7 cuts at 78 nm, because the default array puts V6 cuts
 # 34 nm apart and breaks the kit's V6 spacing rule.
 add_pdn_connect -grid top -layers {M6 M7} -cut_pitch 0.078
-add_pdn_connect -grid top -layers {M7 M8}
-# Space the M8 to M9 cuts at 114 nm, because the default array breaks the
-# kit's via spacing rule at this strap width.
-add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
 
 # partitions
 # Feed each partition's M6 supply pins from the M7 straps that cross it. The
