@@ -14,11 +14,10 @@ set_timing_derate -early 0.95
 set_timing_derate -late 1.05
 
 # mode
-# scan_en selects the scan path of every flop and the test enable of the root
-# clock gates, so it is a constant in each sign-off mode. The flow's own file
-# leaves it free.
-if {$scan_mode ne "free"} {
-    set_case_analysis $scan_mode [get_ports scan_en]
+# The functional mode holds scan_en at 0. The shift mode and the flow leave
+# it free, and it is timed below.
+if {$scan_mode eq "0"} {
+    set_case_analysis 0 [get_ports scan_en]
 }
 if {$scan_mode eq "1"} {
     # Hold both resets inactive while shifting, because the reset synchronizers
@@ -76,6 +75,24 @@ set_input_delay {*}$register_clock -max $register_scan_budget [get_ports {scan_i
 set_input_delay {*}$register_clock -min 0 [get_ports {scan_in[23]}]
 set_output_delay {*}$register_clock -max $register_scan_budget [get_ports {scan_out[23]}]
 set_output_delay {*}$register_clock -min 0 [get_ports {scan_out[23]}]
+
+# scan enable, south edge
+# scan_en feeds every scan flop's SE, the root clock gates' test enable and
+# the partitions' reset ORs straight from its pin. It changes between shift
+# and capture at the shift rate, so it takes the scan ports' 40% share of
+# each clock's period, against clk and against reg_clk.
+if {$scan_mode ne "0"} {
+    set scan_enable [get_ports scan_en]
+    set_input_delay {*}$core_clock -max $scan_budget $scan_enable
+    set_input_delay {*}$core_clock -min 0 $scan_enable
+    set_input_delay {*}$register_clock -max $register_scan_budget -add_delay $scan_enable
+    set_input_delay {*}$register_clock -min 0 -add_delay $scan_enable
+    # Each domain's flops are timed against their own clock's copy of the
+    # budget, because the tester moves scan_en in step with both clocks. The
+    # copy on the other clock is not a path.
+    set_false_path -from [get_clocks clk] -through $scan_enable -to [get_clocks reg_clk]
+    set_false_path -from [get_clocks reg_clk] -through $scan_enable -to [get_clocks clk]
+}
 
 # clock crossings
 # The register handshake holds address, write data and read data stable for

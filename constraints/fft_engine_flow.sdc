@@ -8,9 +8,9 @@ source constraints/fft_engine.sdc
 
 # scan enable
 # scan_en is left free here so that repair sees the shift paths at the
-# functional period and gives them hold buffers. Its own setup is left out,
-# because it changes only between shift and capture. Sign-off times it in
-# the shift mode and holds it low in the functional one.
+# functional period and gives them hold buffers. Its own setup is left out
+# at the functional period, because it changes only between shift and
+# capture, at the shift rate. The shift mode times it there.
 set_false_path -setup -from [get_ports scan_en]
 
 # Data slew

@@ -6,7 +6,7 @@ source constraints/fft_lane.sdc
 
 # Scan enable
 # scan_en is left free here so that repair sees the shift paths at the
-# functional period and gives them hold buffers. Its own setup is left out,
-# because it changes only between shift and capture, with the clock stopped.
-# Sign-off times it in the shift mode and holds it low in the functional one.
+# functional period and gives them hold buffers. Its own setup is left out
+# at the functional period, because it changes only between shift and
+# capture, at the shift period. The shift mode times it there.
 set_false_path -setup -from [get_ports scan_en]

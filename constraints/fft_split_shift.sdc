@@ -2,10 +2,10 @@
 
 create_clock -name clk -period 10000 [get_ports clk]
 
-# Scan enable and reset
-# Shift holds scan_en high for the whole pattern load. The top keeps the core
-# reset released in shift, so rst_n carries no transition here.
-set_case_analysis 1 [get_ports scan_en]
+# Reset
+# The top keeps the core reset released in shift, so rst_n carries no
+# transition here. scan_en is left free, so that its rise before shift and
+# its fall before capture are timed from its port budget.
 set_case_analysis 1 [get_ports rst_n]
 
 source constraints/fft_split.sdc

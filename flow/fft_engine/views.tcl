@@ -9,14 +9,20 @@ set design [[ord::get_db_block] getName]
 set corner $::env(CORNERS)
 
 # Read the partition's constraints without its input drivers, because the
-# timing model would count the driver's delay into every arc.
+# timing model would count the driver's delay into every arc. Leave out the
+# flow's false path on scan_en's setup too, so that the model carries
+# scan_en's setup arcs for the top's shift mode.
 set filtered $::env(VIEW_DIR)/${design}_${corner}.sdc
 set source [open $::env(PARTITION_SDC)]
 set target [open $filtered w]
 foreach line [split [read $source] "\n"] {
-    if {![string match "set_driving_cell*" $line]} {
-        puts $target $line
+    if {[string match "set_driving_cell*" $line]} {
+        continue
     }
+    if {[string match "set_false_path*scan_en*" $line]} {
+        continue
+    }
+    puts $target $line
 }
 close $source
 close $target
