@@ -62,7 +62,8 @@ reg_clk    reg_clk     4.0 ns (250 MHz)  10 ns         register port capture and
 
 The two clocks are asynchronous in both modes, and every path between them
 crosses through a two-flop synchronizer or is held stable under a
-synchronized request. The block's timing assumes 30 ps of setup and 8 ps of
+synchronized request. You can stop reg_clk between accesses, because the
+streams and the core do not use it. The block's timing assumes 30 ps of setup and 8 ps of
 hold uncertainty on both clocks, and 5% on-chip variation early and late.
 The mean clock arrival at the registers, with the SDC's BUFx4 driving the
 clock port, is given at each corner in Current figures, and the timing

@@ -68,22 +68,36 @@ tables not generated       s_axis_tready stays low
 tlast on beat b < 1,023    the column ends at beat b and the rest of the
                            column is taken as zero; tready stays high for one
                            more cycle (a beat taken then starts the next
-                           column), then is low for 1,025 - b cycles while
-                           the fill is written
+                           column), then is low for 1,025 - b cycles (1,024 - b
+                           when no beat is taken in that cycle) while the fill
+                           is written. If that beat has tlast as well, it is a
+                           one-beat column, and tready stays low through both
+                           fills
 no tlast on beat 1,023     the column ends there, and the next beat starts
                            the next column
 m_axis_tready low          the engine holds its output; once 12 beats wait,
                            it stops reading results, and when both halves of
                            the point banks are busy, tready falls
-idle engine                the first beat is accepted three cycles after the
-                           edge that first samples tvalid high, or two
-                           cycles while the root clock gates are still open
-                           (up to 63 cycles after the lanes' last work)
+idle engine                the first beat is accepted at edge E + 3, where E
+                           is the edge that first samples tvalid high, or at
+                           E + 2 while the root clock gates are still open
+                           (up to 63 cycles after STATUS.busy and init_busy
+                           have both fallen)
 =========================  ==================================================
 
 With the input offering beats back to back and the output never stalling,
 a new spectrum starts every 4,608 cycles, and the input accepts the 1,024
-beats of a column in 1,024 consecutive cycles once a half is free.
+beats of a column in 1,024 consecutive cycles once a half is free. A column
+offered right after the previous column's last beat, with a half free, is
+accepted from E + 2, as on an idle engine with its gates open. After a gap
+in tvalid, tready can be low for one cycle before the last beat of a column.
+
+At N = 1,024 (POINTS_PER_LANE = 256) a column and a spectrum are 256 beats,
+and in the pair order 4,096 - 2b reads 1,024 - 2b, 4,095 - 2b reads
+1,023 - 2b, 4,096 reads 1,024 and 2,048 reads 512. After an early tlast on
+beat b < 255, tready is low for 257 - b cycles (256 - b when no beat is
+taken in the next cycle), and a new spectrum starts at most every 1,100
+cycles.
 
 Register port
 ~~~~~~~~~~~~~
@@ -92,7 +106,8 @@ An access is a four-phase handshake on reg_clk. You set reg_addr,
 reg_write and reg_wdata and raise reg_req, and hold them until reg_ack
 rises. reg_rdata is valid while reg_ack is 1. You then lower reg_req, and
 must not raise it again before reg_ack has fallen. An access takes about
-three reg_clk and three clk cycles each way.
+six reg_clk cycles from raising reg_req to seeing reg_ack, and about six
+more for reg_ack to fall after reg_req is lowered.
 
 Registers
 ---------
@@ -118,19 +133,28 @@ address  name          access  reset         contents
 
 Bit 31 of the root registers reads 0 and is not stored. The reset values
 are those for N = 4,096 (at N = 1,024 they are (996212859, 1140996376) and
-(1434706457, 1835793811)).
+(1434706457, 1835793811)). ROOT_RE and ROOT_IM must hold W^u with
+u = 1 (mod 8), and LANE_ROOT_RE and LANE_ROOT_IM its square. The spectrum
+then uses W^u in place of W. Other values give an unspecified spectrum.
 
-====  ===========  ======  ====================================================
-bit   name         access  meaning
-====  ===========  ======  ====================================================
-0     ready        RO      the twiddle tables are valid; 0 from the start
-                           of a generation until it ends
-1     init_busy    RO      generation requested or running
-2     column_done  W1C     set when a spectrum's last beat is taken; writing 1
-                           clears it
-3     (reserved)   RO      reads 0; column_short in stepping B
-4     busy         RO      a column is loading, computing or unloading
-====  ===========  ======  ====================================================
+====  ============  ======  ===================================================
+bit   name          access  meaning
+====  ============  ======  ===================================================
+0     ready         RO      the twiddle tables are valid; 0 from the start
+                            of a generation until it ends
+1     init_busy     RO      generation requested or running
+2     column_done   W1C     set when a spectrum's last beat is taken; writing 1
+                            clears it
+3     column_short  W1C     stepping B: set when a column ends with an early
+                            tlast; writing 1 clears it. Reads 0 in stepping A
+4     busy          RO      a column is loading, computing or unloading; busy
+                            falls once the lanes have read a column's last
+                            position, when up to 12 of its beats may still wait
+                            on m_axis_tready, and a waiting generation may
+                            start then. COLUMNS_OUT counts a spectrum when its
+                            last beat is taken, so use it to know that every
+                            spectrum has left
+====  ============  ======  ===================================================
 
 Where requests meet
 -------------------
@@ -140,18 +164,26 @@ case                                           outcome
 =============================================  =====================================================
 register write during a column                 takes effect at once; a root register is used only
                                                at the next generation
-CONTROL.init while columns are in flight       a column already started loads to its end, no
-                                               further column is accepted, the accepted columns
-                                               finish, then generation runs; init_busy is 1
-                                               throughout
+CONTROL.init while columns are in flight       every started column loads to its end and
+                                               finishes with the old tables before the generation
+                                               runs, and no other column starts until the
+                                               generation ends; init_busy is 1 throughout. A column
+                                               has started once its first beat is taken, also a
+                                               beat taken in the cycle after an early tlast
+column started during the CONTROL.init write   a column whose first beat moves while the write is
+                                               in progress (reg_req raised, reg_ack not yet seen)
+                                               may take the old or the new tables; a column whose
+                                               first beat moves later takes the new ones
 CONTROL.init while init_busy is 1              ignored
 column_done set and cleared in one cycle       the bit stays 1
+column_short set and cleared in one cycle      the bit stays 1 (stepping B)
 root register written during generation        generation uses the value sampled at its start
 rst_n during an access                         the access is lost with the core state; a request
                                                still high when rst_n ends runs once afterwards
-reg_rst_n during an access                     the request is cancelled; a write may already have
-                                               been performed; a new request is taken only after
-                                               reg_req has been seen low
+reg_rst_n during an access                     a request that is high at the first rising reg_clk
+                                               edge after reg_rst_n falls is cancelled, and a
+                                               write may already have been performed; a request
+                                               raised after that edge is taken when the reset ends
 reg_rst_n alone during a column                the streams and the column are not affected
 rst_n alone                                    the streams stop at once: tready and m_axis_tvalid
                                                are low, columns in flight are lost, tables become
@@ -162,11 +194,12 @@ Resets
 ------
 
 Both resets are asynchronous and active low, and each must stay low for at
-least 40 ns. From the first rising clk edge after rst_n falls, s_axis_tready
-and m_axis_tvalid are 0, and from the first rising reg_clk edge after
-reg_rst_n falls, reg_ack is 0. rst_n reaches reg_ack through a
-synchronizer, so there reg_ack is 0 from the third rising reg_clk edge
-after rst_n falls. After rst_n ends, the first access is accepted normally, and
-s_axis_tready stays low until the tables have been generated again. After
-reg_rst_n ends, the first access is accepted as soon as reg_req has been
-seen low.
+least 40 ns. s_axis_tready and m_axis_tvalid are 0 after the first rising
+clk edge after rst_n falls, and a beat that moves at that edge belongs to
+the column or spectrum that the reset cuts off. reg_ack is 0 after the
+first rising reg_clk edge after reg_rst_n falls, and, because rst_n reaches
+reg_ack through a synchronizer, after the third rising reg_clk edge after
+rst_n falls. In both cases an acknowledge seen up to that edge ends an
+access performed before the reset. After rst_n ends, the first access is
+accepted normally, and s_axis_tready stays low until the tables have been
+generated again.
