@@ -99,15 +99,16 @@ file.
 mode   clk period  case analysis           file
 =====  ==========  ======================  ===========================
 func   909 ps      scan_en = 0             ``constraints/<level>_func.sdc``
-shift  10,000 ps   scan_en = 1, rst_n = 1  ``constraints/<level>_shift.sdc``
+shift  10,000 ps   rst_n = 1               ``constraints/<level>_shift.sdc``
 =====  ==========  ======================  ===========================
 
 Setup uncertainty is 30 ps and hold uncertainty 8 ps. Every cell and net is
 derated by 5% early and late, and the banks' cell delays by 10%, because
 their Liberty view is typical only.
 
-Every partition port except clk is a flop on both sides of the boundary, so
-a port path is a clock-to-output, a wire across the channel and a setup.
+Every partition port except clk, rst_n and scan_en is a flop on both sides
+of the boundary, so a port path is a clock-to-output, a wire across the
+channel and a setup.
 The period left after the setup uncertainty is shared evenly, and each side
 gets
 
@@ -116,9 +117,11 @@ gets
 which is 439.5 ps in func and 4,985 ps in shift. The input delay and the
 output delay are both set to the budget (``-max``) and to 0 (``-min``),
 counted from the mean clock arrival at the registers through
-``at_mean_arrival``. rst_n and scan_en are timed the same way, because the
-top drives both from flops (rst_n from its reset synchronizer). Inputs are
-driven by BUFx4_ASAP7_75t_L, and outputs see 10 fF.
+``at_mean_arrival``. rst_n and scan_en take the same input budget. rst_n
+comes from a flop of the top. scan_en comes straight from the top's port,
+and the shift mode leaves it free, so that its rise before shift and its
+fall before capture are timed against the budget at the shift period.
+Inputs are driven by BUFx4_ASAP7_75t_L, and outputs see 10 fF.
 
 Synthesis
 ~~~~~~~~~
@@ -285,9 +288,9 @@ stay out of the chains, and the synchronizers are not scan flops at all.
 
 The flow's SDC (``constraints/LEVEL_flow.sdc``) leaves scan_en free from the
 clock tree on, so that repair sees the shift paths at the functional period
-and gives them hold buffers. Its setup is left out there, because it
-changes only between shift and capture. Sign-off holds it by case analysis
-in each of its own modes.
+and gives them hold buffers. Its setup at the functional period is left
+out there, because scan_en changes only at the shift rate. Sign-off holds it
+at 0 in the functional mode and times it in the shift mode.
 
 Clock tree
 ~~~~~~~~~~
@@ -1059,8 +1062,8 @@ beside two that apply only while SE is 1, and OpenSTA keeps the unconditional
 one when SE is held at 0. Left in, it times scan_in and every chain link as
 data at the core period. The session first confirms that every scan flop's
 SE is at 0, and fails if one is not. The shift sessions time the same paths
-with SE at 1. The SE check was seen to fail on a copy of the split's netlist
-with one flop's SE moved to its SI net.
+at the shift period, with scan_en free. The SE check was seen to fail on a
+copy of the split's netlist with one flop's SE moved to its SI net.
 
 Runs
 ~~~~

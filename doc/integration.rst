@@ -100,14 +100,18 @@ mode   clocks                 held                           SDC
 =====  =====================  =============================  ===================
 func   clk 909 ps,            scan_en = 0                    fft_engine_func.sdc
        reg_clk 4.0 ns
-shift  both at 10 ns          scan_en = 1, rst_n = 1,        fft_engine_shift.sdc
-       (100 MHz)              reg_rst_n = 1
+shift  both at 10 ns          rst_n = 1, reg_rst_n = 1       fft_engine_shift.sdc
+       (100 MHz)
 =====  =====================  =============================  ===================
 
 Hold both resets high while you shift, because the reset synchronizers are
 not on the chains and would clear the flops that they feed. scan_en also
 opens the five root clock gates, so the partitions' clocks run in shift.
 Capture cycles run with scan_en at 0 under the functional mode's timing.
+The shift mode does not hold scan_en. It comes straight from its port, and
+its rise before shift and its fall before capture are timed against both
+clocks at the shift period, to every scan flop's SE, the root clock gates'
+test enable and the partitions' reset ORs.
 
 The block has 24 chains, which never mix clocks:
 
@@ -143,6 +147,8 @@ output stream      m_axis_* (in and out)                     clk       410 ps   
 register port      reg_* (in and out)                        reg_clk   2.0 ns              2.0 ns
 scan, clk          scan_in[22:0], scan_out[22:0]             clk       364 ps (40%)        4.0 ns (40%)
 scan, reg_clk      scan_in[23], scan_out[23]                 reg_clk   1.6 ns (40%)        4.0 ns (40%)
+scan enable        scan_en                                   clk and   held at 0           4.0 ns (40%)
+                                                             reg_clk                       against each
 =================  ========================================  ========  ==================  ==================
 
 The inputs are timed with a BUFx4_ASAP7_75t_R driving them and the outputs
@@ -198,7 +204,7 @@ NAME.v              none                           gate netlist without fill, ta
 NAME_CORNER.spef    SS, TT, FF                     parasitics of the level's own nets; the kit has one
                                                    set of extraction rules, so the three are one
                                                    extraction
-NAME_CORNER.lib     SS, TT, FF                     timing model of the functional mode
+NAME_CORNER.lib     SS, TT, FF                     timing model at the functional clock periods
 NAME_MODE.sdc       func, shift                    the level's constraints, standing alone
 spares.tsv          both steppings                 every spare cell of every level
 respin/             none                           the respin script and the stepping B patch
@@ -211,9 +217,11 @@ Each timing model is written in a session with its corner alone, because
 with several corners loaded every model gets the slow corner's
 clock-to-output, which hides hold at the next level. It is written without
 the clock port's driving cell, which the timer would otherwise count into
-every arc. The models describe the functional mode: scan_en carries no arc,
-since it is held at 0, while the scan inputs and outputs keep their arcs
-to the functional clocks.
+every arc. The fft_engine models describe the functional mode, in which
+scan_en is held at 0 and carries no arc. The partitions' models are written
+with the flow's constraints, so they carry scan_en's setup and hold arcs as
+well. In every model the scan inputs and outputs keep their arcs to the
+functional clocks.
 
 The SDC files name no file of the build machine. Their port delays are
 plain numbers against a -reference_pin, the register whose clock arrival

@@ -203,3 +203,7 @@ rst_n falls. In both cases an acknowledge seen up to that edge ends an
 access performed before the reset. After rst_n ends, the first access is
 accepted normally, and s_axis_tready stays low until the tables have been
 generated again.
+
+reg_rst_n must stay high for at least four reg_clk periods between two
+pulses, so that the register port sees the first reset end, through its
+synchronizer, before the second begins.
