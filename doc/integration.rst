@@ -204,7 +204,7 @@ NAME.v              none                           gate netlist without fill, ta
 NAME_CORNER.spef    SS, TT, FF                     parasitics of the level's own nets; the kit has one
                                                    set of extraction rules, so the three are one
                                                    extraction
-NAME_CORNER.lib     SS, TT, FF                     timing model at the functional clock periods
+NAME_CORNER.lib     SS, TT, FF                     timing model of the functional mode
 NAME_MODE.sdc       func, shift                    the level's constraints, standing alone
 spares.tsv          both steppings                 every spare cell of every level
 respin/             none                           the respin script and the stepping B patch
@@ -217,11 +217,9 @@ Each timing model is written in a session with its corner alone, because
 with several corners loaded every model gets the slow corner's
 clock-to-output, which hides hold at the next level. It is written without
 the clock port's driving cell, which the timer would otherwise count into
-every arc. The fft_engine models describe the functional mode, in which
-scan_en is held at 0 and carries no arc. The partitions' models are written
-with the flow's constraints, so they carry scan_en's setup and hold arcs as
-well. In every model the scan inputs and outputs keep their arcs to the
-functional clocks.
+every arc. The models describe the functional mode: scan_en carries no arc,
+since it is held at 0, while the scan inputs and outputs keep their arcs
+to the functional clocks.
 
 The SDC files name no file of the build machine. Their port delays are
 plain numbers against a -reference_pin, the register whose clock arrival
