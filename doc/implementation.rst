@@ -767,7 +767,10 @@ target                            result
 ``PARTITION_STAGE`` (default ``7_eco``) selects the partition database that
 the views and the merged GDS come from, and ``PARTITION_VIEWS`` points the
 flow at another set of views. Views from a placed partition have ideal
-clocks, so every timing figure that rests on them is an estimate. ``make
+clocks, so every timing figure that rests on them is an estimate. The views
+are written from the partition's flow constraints less its false path on
+scan_en's setup, so that the top's shift mode sees scan_en's setup arcs into
+the partitions. ``make
 ci`` synthesizes the top on views of the floorplanned partitions
 (``PARTITION_STAGE=2_floorplan``), whose arcs carry no wire delay, and its
 early sign-off judges only which paths are constrained.
