@@ -44,6 +44,7 @@ module fft_engine
   logic split_clk;
 
   logic beat_pending;
+  logic beat_held;
   logic column_loaded;
   logic column_short_event;
   logic load_grant;
@@ -202,6 +203,7 @@ module fft_engine
     .clk(clk),
     .rst_n(core_rst_n),
     .beat_pending(beat_pending),
+    .beat_held(beat_held),
     .column_loaded(column_loaded),
     .load_grant(load_grant),
     .load_half(load_half),
@@ -237,6 +239,7 @@ module fft_engine
     .load_half(load_half),
     .gate_enable(lane_clock_enable),
     .beat_pending(beat_pending),
+    .beat_held(beat_held),
     .column_loaded(column_loaded),
     .column_short_event(column_short_event),
     .beat_valid(beat_valid),

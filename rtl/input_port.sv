@@ -17,6 +17,7 @@ module input_port
   input  logic load_half,
   input  logic gate_enable,
   output logic beat_pending,
+  output logic beat_held,
   output logic column_loaded,
   output logic column_short_event,
 
@@ -141,6 +142,7 @@ module input_port
   end
 
   assign beat_pending = held_valid | (valid_q & !ready_seen);
+  assign beat_held = held_valid;
 
   // Register the beat for the crossbar
   always_ff @(posedge clk) begin

@@ -8,6 +8,7 @@ module sequencer
 
   // input port
   input  logic beat_pending,
+  input  logic beat_held,
   input  logic column_loaded,
   output logic load_grant,
   output logic load_half,
@@ -130,7 +131,7 @@ module sequencer
     end
   end
 
-  assign column_busy = !(&is_free);
+  assign column_busy = !(&is_free) | beat_held;
   assign init_busy = init_request | init_running;
 
   // Run the slot phase
@@ -145,7 +146,9 @@ module sequencer
   end
 
   // Grant a free half to the next column
-  assign load_grant = beat_pending & tables_valid & !init_busy & (|is_free) & !(|is_loading);
+  // A held beat has already started its column, so it loads even while a
+  // generation waits.
+  assign load_grant = (beat_held | (beat_pending & !init_busy)) & tables_valid & (|is_free) & !(|is_loading);
   assign load_half = !is_free[0];
 
   // Start and step the butterflies
