@@ -160,6 +160,7 @@ module fft_engine
   register_port u_register_port (
     .reg_clk(reg_clk),
     .rst_n(register_rst_n),
+    .register_rst_n_async(reg_rst_n),
     .core_rst_n_async(rst_n),
     .reg_req(reg_req),
     .reg_write(reg_write),

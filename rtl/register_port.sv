@@ -3,6 +3,7 @@
 module register_port (
   input  logic reg_clk,
   input  logic rst_n,
+  input  logic register_rst_n_async,
   input  logic core_rst_n_async,
 
   // pins
@@ -25,8 +26,11 @@ module register_port (
 );
 
   logic request_pin;
+  logic request_delayed;
   logic armed;
-  logic in_reset;
+  logic register_running;
+  logic was_running;
+  logic reset_start;
   logic core_running;
   logic acknowledge_synced;
   logic acknowledge_valid;
@@ -46,17 +50,31 @@ module register_port (
     end
   end
 
-  // Mark the first cycle of a reset
+  // Find the first edge of each reset pulse
+  // The pin is sampled through its own synchronizer, because the released
+  // reset stays low through a gap of one or two edges between two pulses.
+  // The sampled level shows that first edge two edges late, so the request
+  // sampled there is kept one edge longer.
+  sync_2ff u_register_reset_sync (
+    .clk(reg_clk),
+    .d(register_rst_n_async),
+    .q(register_running)
+  );
+
   always_ff @(posedge reg_clk) begin
-    in_reset <= !rst_n;
+    was_running <= register_running;
+    request_delayed <= request_pin;
   end
 
+  assign reset_start = was_running & !register_running;
+
   // Accept requests once reg_req has been seen low
-  // The sample runs during the reset too, so that a request raised right
-  // after reg_rst_n is taken, while one held through the reset is not.
+  // A reset pulse cancels a request that is high at its first edge. The
+  // sample runs during the reset too, so that a request raised after that
+  // edge is taken when the reset ends.
   always_ff @(posedge reg_clk) begin
-    if (!rst_n && !in_reset) begin
-      armed <= 1'b0;
+    if (reset_start) begin
+      armed <= !request_delayed | !request_pin;
     end else begin
       armed <= armed | !request_pin;
     end
