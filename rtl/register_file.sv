@@ -165,9 +165,10 @@ module register_file
   end
 
   // Hold the read data under the acknowledge
+  // The read data keeps its value through rst_n, because an acknowledge
+  // that is already crossing to reg_clk still raises reg_ack.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      read_data <= '0;
       acknowledge <= 1'b0;
     end else begin
       if (access_pending) begin
