@@ -1,6 +1,6 @@
 diff -ruN a/rtl/fft_engine.sv b/rtl/fft_engine.sv
---- a/rtl/fft_engine.sv	2026-12-27 01:28:34.883667161 +0000
-+++ b/rtl/fft_engine.sv	2026-12-27 01:28:34.889639856 +0000
+--- a/rtl/fft_engine.sv	2026-12-29 18:13:37.293936388 +0000
++++ b/rtl/fft_engine.sv	2026-12-29 18:13:37.296334302 +0000
 @@ -39,6 +39,7 @@
    logic [LANES:0] partition_rst_n;
  
@@ -9,15 +9,15 @@ diff -ruN a/rtl/fft_engine.sv b/rtl/fft_engine.sv
    logic split_clock_enable;
    logic [LANES-1:0] lane_clk;
    logic split_clk;
-@@ -46,6 +47,7 @@
-   logic beat_pending;
+@@ -47,6 +48,7 @@
+   logic beat_held;
    logic column_loaded;
    logic column_short_event;
 +  logic stream_valid;
    logic load_grant;
    logic load_half;
    logic beat_valid;
-@@ -120,30 +122,34 @@
+@@ -121,30 +123,34 @@
    );
  
    // Gate the partition clocks
@@ -56,13 +56,14 @@ diff -ruN a/rtl/fft_engine.sv b/rtl/fft_engine.sv
      .test_enable(scan_en),
      .gated_clk(lane_clk[3])
    );
-@@ -235,10 +241,11 @@
+@@ -238,11 +244,12 @@
      .s_axis_tready(s_axis_tready),
      .load_grant(load_grant),
      .load_half(load_half),
 -    .gate_enable(lane_clock_enable),
 +    .gate_enable(lane_gate_enable),
      .beat_pending(beat_pending),
+     .beat_held(beat_held),
      .column_loaded(column_loaded),
      .column_short_event(column_short_event),
 +    .stream_valid(stream_valid),
@@ -70,9 +71,9 @@ diff -ruN a/rtl/fft_engine.sv b/rtl/fft_engine.sv
      .beat_half(beat_half),
      .beat_number(beat_number),
 diff -ruN a/rtl/input_port.sv b/rtl/input_port.sv
---- a/rtl/input_port.sv	2026-12-27 01:28:34.883819518 +0000
-+++ b/rtl/input_port.sv	2026-12-27 01:28:34.890180751 +0000
-@@ -20,6 +20,9 @@
+--- a/rtl/input_port.sv	2026-12-29 18:13:37.305116881 +0000
++++ b/rtl/input_port.sv	2026-12-29 18:13:37.307408565 +0000
+@@ -21,6 +21,9 @@
    output logic column_loaded,
    output logic column_short_event,
  
@@ -82,7 +83,7 @@ diff -ruN a/rtl/input_port.sv b/rtl/input_port.sv
    // beats for the lanes
    output logic beat_valid,
    output logic beat_half,
-@@ -77,6 +80,7 @@
+@@ -78,6 +81,7 @@
    end
  
    assign accepted = valid_q & ready_seen;
@@ -91,8 +92,8 @@ diff -ruN a/rtl/input_port.sv b/rtl/input_port.sv
    // Pick the oldest beat
    assign head_valid = held_valid | accepted;
 diff -ruN a/rtl/register_file.sv b/rtl/register_file.sv
---- a/rtl/register_file.sv	2026-12-27 01:28:34.884054528 +0000
-+++ b/rtl/register_file.sv	2026-12-27 01:28:34.890422201 +0000
+--- a/rtl/register_file.sv	2026-12-29 18:13:37.318184945 +0000
++++ b/rtl/register_file.sv	2026-12-29 18:13:37.320826546 +0000
 @@ -21,9 +21,7 @@
    input  logic column_busy,
    input  logic column_loaded,
@@ -142,8 +143,8 @@ diff -ruN a/rtl/register_file.sv b/rtl/register_file.sv
    always_comb begin
      case (access_index)
 diff -ruN a/tb/fft_engine_tb.sv b/tb/fft_engine_tb.sv
---- a/tb/fft_engine_tb.sv	2026-12-27 01:28:34.884688883 +0000
-+++ b/tb/fft_engine_tb.sv	2026-12-27 01:28:49.778847622 +0000
+--- a/tb/fft_engine_tb.sv	2026-12-29 18:13:37.331694457 +0000
++++ b/tb/fft_engine_tb.sv	2026-12-29 18:13:37.334541245 +0000
 @@ -19,12 +19,12 @@
    localparam int READY = 0;
    localparam int INIT_BUSY = 1;
@@ -255,7 +256,7 @@ diff -ruN a/tb/fft_engine_tb.sv b/tb/fft_engine_tb.sv
    endtask
  
    task automatic test_constant();
-@@ -1259,7 +1313,7 @@
+@@ -1303,7 +1357,7 @@
          test_backpressure();
        end
        "tlast": begin
@@ -264,7 +265,7 @@ diff -ruN a/tb/fft_engine_tb.sv b/tb/fft_engine_tb.sv
          test_tlast();
        end
        "registers": begin
-@@ -1279,7 +1333,7 @@
+@@ -1323,7 +1377,7 @@
          test_reset_length();
        end
        "head": begin
