@@ -44,6 +44,7 @@ module fft_engine
   logic split_clk;
 
   logic beat_pending;
+  logic beat_held;
   logic column_loaded;
   logic column_short_event;
   logic load_grant;
@@ -159,6 +160,7 @@ module fft_engine
   register_port u_register_port (
     .reg_clk(reg_clk),
     .rst_n(register_rst_n),
+    .register_rst_n_async(reg_rst_n),
     .core_rst_n_async(rst_n),
     .reg_req(reg_req),
     .reg_write(reg_write),
@@ -202,6 +204,7 @@ module fft_engine
     .clk(clk),
     .rst_n(core_rst_n),
     .beat_pending(beat_pending),
+    .beat_held(beat_held),
     .column_loaded(column_loaded),
     .load_grant(load_grant),
     .load_half(load_half),
@@ -237,6 +240,7 @@ module fft_engine
     .load_half(load_half),
     .gate_enable(lane_clock_enable),
     .beat_pending(beat_pending),
+    .beat_held(beat_held),
     .column_loaded(column_loaded),
     .column_short_event(column_short_event),
     .beat_valid(beat_valid),
