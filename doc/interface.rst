@@ -173,7 +173,8 @@ CONTROL.init while columns are in flight       every started column loads to its
 column started during the CONTROL.init write   a column whose first beat moves while the write is
                                                in progress (reg_req raised, reg_ack not yet seen)
                                                may take the old or the new tables; a column whose
-                                               first beat moves later takes the new ones
+                                               first beat moves later takes the new ones, except
+                                               one that starts in the cycle after an early tlast
 CONTROL.init while init_busy is 1              ignored
 column_done set and cleared in one cycle       the bit stays 1
 column_short set and cleared in one cycle      the bit stays 1 (stepping B)
@@ -204,6 +205,6 @@ access performed before the reset. After rst_n ends, the first access is
 accepted normally, and s_axis_tready stays low until the tables have been
 generated again.
 
-reg_rst_n must stay high for at least four reg_clk periods between two
-pulses, so that the register port sees the first reset end, through its
-synchronizer, before the second begins.
+reg_rst_n must stay high for at least one reg_clk period between two
+pulses, because the register port tells two pulses apart only by a rising
+reg_clk edge that samples reg_rst_n high between them.
