@@ -37,6 +37,7 @@ module fft_engine_tb;
   localparam int SPECTRUM_ROOT9 = 4;
   localparam int SPECTRUM_CONSTANT = FILE_SPECTRA;
   localparam int SPECTRUM_ZERO = FILE_SPECTRA + 1;
+  localparam int SPECTRUM_ONE_BEAT = FILE_SPECTRA + 2;
   localparam int NO_TLAST = -1;
 
   typedef struct {
@@ -101,6 +102,8 @@ module fft_engine_tb;
   logic [255:0] input_memory [RANDOM_COLUMNS * BEATS];
   logic [255:0] output_memory [FILE_SPECTRA * BEATS];
   logic [31:0] settings [7];
+  logic [61:0] one_beat_points [N + 1];
+  logic [255:0] one_beat_beats [BEATS];
 
   // bench state
   longint cycle = 0;
@@ -144,6 +147,8 @@ module fft_engine_tb;
   int fill_low_cycles = 0;
   int fill_low_expected = 0;
   bit fill_counting = 1'b0;
+  bit fill_timed = 1'b1;
+  longint early_tlast_cycle [$];
 
   // random generators
   logic [31:0] stream_state = 32'h1;
@@ -209,8 +214,64 @@ module fft_engine_tb;
       value = output_memory[spectrum * BEATS + beat];
     end else if (spectrum == SPECTRUM_CONSTANT && beat == 0) begin
       value[31:0] = settings[6];
+    end else if (spectrum == SPECTRUM_ONE_BEAT) begin
+      value = one_beat_beats[beat];
     end
     return value;
+  endfunction
+
+  // Direct transform of a one-beat column
+
+  // A CM31 value is held as {imaginary, real}.
+  function automatic logic [61:0] cm31_multiply(logic [61:0] a, logic [61:0] b);
+    longint unsigned modulus;
+    longint unsigned real_part;
+    longint unsigned imaginary_part;
+    modulus = 64'(P);
+    real_part = (64'(a[30:0]) * 64'(b[30:0]) % modulus + modulus - 64'(a[61:31]) * 64'(b[61:31]) % modulus) % modulus;
+    imaginary_part = (64'(a[30:0]) * 64'(b[61:31]) % modulus + 64'(a[61:31]) * 64'(b[30:0]) % modulus) % modulus;
+    return {imaginary_part[30:0], real_part[30:0]};
+  endfunction
+
+  function automatic logic [61:0] cm31_add(logic [61:0] a, logic [61:0] b);
+    longint unsigned modulus;
+    longint unsigned real_part;
+    longint unsigned imaginary_part;
+    modulus = 64'(P);
+    real_part = (64'(a[30:0]) + 64'(b[30:0])) % modulus;
+    imaginary_part = (64'(a[61:31]) + 64'(b[61:31])) % modulus;
+    return {imaginary_part[30:0], real_part[30:0]};
+  endfunction
+
+  function automatic logic [63:0] point_bits(logic [61:0] value);
+    return {1'b0, value[61:31], 1'b0, value[30:0]};
+  endfunction
+
+  // Sum the eight rows of the first beat against powers of the root, then lay the points out in pair order.
+  function automatic void make_one_beat_spectrum(logic [255:0] beat, logic [61:0] root);
+    logic [61:0] power;
+    logic [61:0] term;
+    logic [61:0] sum;
+    logic [30:0] element;
+    power = 62'd1;
+    for (int k = 0; k <= N; k++) begin
+      term = 62'd1;
+      sum = '0;
+      for (int m = 0; m < 8; m++) begin
+        element = beat[32 * m +: 31] == P ? 31'd0 : beat[32 * m +: 31];
+        sum = cm31_add(sum, cm31_multiply(term, {31'd0, element}));
+        term = cm31_multiply(term, power);
+      end
+      one_beat_points[k] = sum;
+      power = cm31_multiply(power, root);
+    end
+    one_beat_beats[0] = {point_bits(one_beat_points[N - 1]), point_bits(one_beat_points[1]),
+                         point_bits(one_beat_points[N / 2]),
+                         point_bits({one_beat_points[N][30:0], one_beat_points[0][30:0]})};
+    for (int b = 1; b < BEATS; b++) begin
+      one_beat_beats[b] = {point_bits(one_beat_points[N - 2 * b - 1]), point_bits(one_beat_points[2 * b + 1]),
+                           point_bits(one_beat_points[N - 2 * b]), point_bits(one_beat_points[2 * b])};
+    end
   endfunction
 
   function automatic logic [255:0] input_data(column_t column, int beat);
@@ -328,11 +389,12 @@ module fft_engine_tb;
     end
     last_accept_cycle = cycle;
     if (last && input_beat < BEATS - 1) begin
+      early_tlast_cycle.push_back(cycle);
       fill_start_cycle = cycle;
       fill_beats = BEATS - 1 - input_beat;
       fill_low_expected = BEATS + 1 - input_beat;
       fill_low_cycles = 0;
-      fill_counting = 1'b1;
+      fill_counting = fill_timed;
     end
     if (input_beat == final_beat) begin
       void'(column_queue.pop_front());
@@ -1273,6 +1335,374 @@ module fft_engine_tb;
     check_counts(3, 3);
   endtask
 
+  // Clear column_done, and column_short where the stepping has it, then generate the tables with W again.
+  task automatic restore_tables();
+    write_default_roots();
+    write_register(ADDRESS_STATUS, 32'hC);
+    configure();
+  endtask
+
+  // Offer a full column A, a column B that ends early and a column C back to back, with W^9 in the root
+  // registers. C's first beat moves in the cycle after B's tlast while A computes and B's half fills, so
+  // the engine holds it. CONTROL.init then comes either while B loads or while C's beat is held, and a
+  // column D is offered once the write is acknowledged.
+  task automatic init_after_early_tlast(input string which, input bit during_load, input bit one_beat);
+    logic [31:0] value;
+    int first;
+    int done;
+    int tlasts;
+    int reads;
+    int misses;
+    longint ack_cycle;
+    int errors_before;
+    first = column_start_cycle.size();
+    done = spectra_done;
+    tlasts = early_tlast_cycle.size();
+    errors_before = errors;
+    $display("tb: %s", which);
+    write_roots(settings[1], settings[2], settings[3], settings[4]);
+
+    // queue A, B and C
+    send_column(0, BEATS - 1, 0);
+    send_column(0, int'(settings[0]), SPECTRUM_SHORT);
+    if (one_beat) begin
+      send_column(2, 0, SPECTRUM_ONE_BEAT);
+    end else begin
+      send_column(2, BEATS - 1, 2);
+    end
+
+    // request generation
+    wait (column_start_cycle.size() == first + (during_load ? 2 : 3));
+    wait_cycles(during_load ? 8 : 50);
+    write_register(ADDRESS_CONTROL, 32'h1);
+    ack_cycle = cycle;
+    $display("tb: CONTROL.init acknowledged at cycle %0d, %0d columns started", ack_cycle, column_start_cycle.size() - first);
+    if (during_load && early_tlast_cycle.size() != tlasts) begin
+      fail("B's early tlast was taken before CONTROL.init was acknowledged, so the case was not set up");
+    end
+    if (spectrum_start_cycle.size() != done) begin
+      fail("A's spectrum began before CONTROL.init was acknowledged, so a half may have been free");
+    end
+
+    // queue D behind C
+    send_column(1, BEATS - 1, SPECTRUM_ROOT9);
+
+    // A STATUS read that ends before C's spectrum begins must see C busy and the old tables still ready.
+    reads = 0;
+    misses = 0;
+    while (spectrum_start_cycle.size() < done + 3 && cycle - ack_cycle < 4 * COLUMN_CYCLES + 2 * GENERATION_CYCLES) begin
+      read_register(ADDRESS_STATUS, value);
+      if (spectrum_start_cycle.size() < done + 3) begin
+        reads++;
+        if (value[BUSY] !== 1'b1 || value[INIT_BUSY] !== 1'b1 || value[READY] !== 1'b1) begin
+          misses++;
+          if (misses == 1) begin
+            fail($sformatf("STATUS reads %08h before C's spectrum began, expected busy, init_busy and ready", value));
+          end
+        end
+      end
+    end
+    $display("tb: %0d STATUS reads before C's spectrum began, %0d of them without busy, init_busy and ready", reads, misses);
+    if (misses > 1) begin
+      fail($sformatf("%0d STATUS reads in all missed busy, init_busy or ready before C's spectrum began", misses));
+    end
+
+    // check that C started in the cycle after B's tlast
+    if (column_start_cycle.size() < first + 3 || early_tlast_cycle.size() <= tlasts) begin
+      fail("C or B's early tlast was never taken");
+    end else begin
+      $display("tb: B's tlast at cycle %0d, C's first beat at cycle %0d", early_tlast_cycle[tlasts], column_start_cycle[first + 2]);
+      if (column_start_cycle[first + 2] != early_tlast_cycle[tlasts] + 1) begin
+        fail("C's first beat did not move in the cycle after B's early tlast");
+      end
+    end
+
+    // finish C with W and D with W^9
+    wait_spectra(done + 4, 6 * COLUMN_CYCLES + 2 * GENERATION_CYCLES);
+    if (column_start_cycle[first + 3] <= spectrum_start_cycle[done + 2]) begin
+      fail("D started before C's spectrum began");
+    end
+    wait_cycles(100);
+    $display("tb: %s: %0d errors", which, errors - errors_before);
+    restore_tables();
+  endtask
+
+  task automatic test_init_held_beat();
+    column_t column;
+    power_up(50.0);
+    configure();
+
+    // Let tready stay low past the fill, because no half is free after B.
+    fill_timed = 1'b0;
+    column.source = 2;
+    column.last_beat = 0;
+    make_one_beat_spectrum(input_data(column, 0), {ROOT_IM, ROOT_RE});
+
+    init_after_early_tlast("CONTROL.init while C's first beat is held", 1'b0, 1'b0);
+    init_after_early_tlast("CONTROL.init while B loads", 1'b1, 1'b0);
+    init_after_early_tlast("CONTROL.init while C, a one-beat column, is held", 1'b0, 1'b1);
+    check_counts(12, 12);
+  endtask
+
+  // Pulse reg_rst_n twice, the second pulse starting a set time after a read of ID is raised. The held
+  // read is lowered drop_edges reg_clk edges after the pulse, and a read of COLUMNS_IN follows once
+  // low_edges edges have seen reg_req low. With raised_during set, the read of ID is raised instead
+  // after the second pulse's first edge, and single leaves out the first pulse.
+  task automatic reset_port_twice(input real delay_ns, input bit raised_during, input bit single, input real raise_ns,
+                                  input int drop_edges, input int low_edges, input int step);
+    logic [31:0] value;
+    int rises;
+    int waited;
+    real second_end;
+    real ack_ns;
+    string pulses;
+
+    // release the first pulse just after an edge, so that the pulses are at least a reg_clk period apart
+    @(posedge reg_clk);
+    #(0.001);
+    if (!single) begin
+      pulse_resets(1'b0, 1'b1, RESET_NS);
+    end
+    @(posedge reg_clk);
+    #(0.001);
+    reg_write = 1'b0;
+    reg_addr = ADDRESS_ID;
+    reg_wdata = 32'h0;
+    reg_req = !raised_during;
+    rises = ack_rises;
+
+    // start the second pulse
+    #(delay_ns);
+    fork
+      pulse_resets(1'b0, 1'b1, RESET_NS);
+      if (raised_during) begin
+        @(posedge reg_clk);
+        #(raise_ns);
+        reg_req = 1'b1;
+      end
+    join
+    second_end = $realtime;
+
+    if (!raised_during) begin
+      // drop the held read
+      repeat (drop_edges) @(posedge reg_clk);
+      @(negedge reg_clk);
+      if (ack_rises != rises) begin
+        fail($sformatf("step %0d: reg_ack rose for a read held through reg_rst_n %0.3f ns after it was raised", step, delay_ns));
+      end
+      reg_req = 1'b0;
+      repeat (low_edges) @(posedge reg_clk);
+      @(negedge reg_clk);
+    end else begin
+      // The read raised during the pulse runs once it ends.
+      waited = 0;
+      while (reg_ack !== 1'b1 && waited < 40) begin
+        @(negedge reg_clk);
+        waited++;
+      end
+      ack_ns = $realtime;
+      value = reg_rdata;
+      reg_req = 1'b0;
+      if (reg_ack !== 1'b1) begin
+        fail($sformatf("step %0d: read raised %0.3f ns after reg_rst_n's first edge never acknowledged", step, raise_ns));
+      end else if (value !== ID_VALUE) begin
+        fail($sformatf("step %0d: read raised during reg_rst_n returns %08h", step, value));
+      end
+      while (reg_ack !== 1'b0 && waited < 80) begin
+        @(negedge reg_clk);
+        waited++;
+      end
+      if (ack_rises != rises + 1) begin
+        fail($sformatf("step %0d: read raised during reg_rst_n acknowledged %0d times", step, ack_rises - rises));
+      end
+      rises = ack_rises;
+    end
+
+    // A read of COLUMNS_IN must get its own acknowledge and value.
+    register_access(1'b0, ADDRESS_COLUMNS_IN, 32'h0, value, 1'b0);
+    if (value !== 32'h0) begin
+      fail($sformatf("step %0d: COLUMNS_IN read after reg_rst_n returns %08h, expected 00000000", step, value));
+    end
+    repeat (12) @(negedge reg_clk);
+    if (ack_rises != rises + 1) begin
+      fail($sformatf("step %0d: %0d acknowledges after reg_rst_n for one read", step, ack_rises - rises));
+    end
+    if (raised_during) begin
+      pulses = single ? "one pulse" : "two pulses";
+      $display("tb: step %0d, %s, read raised %0.3f ns after the pulse's first edge, acknowledged %0.3f ns after it ended, COLUMNS_IN %08h",
+               step, pulses, raise_ns, ack_ns - second_end, value);
+    end else begin
+      $display("tb: step %0d, second reg_rst_n %0.3f ns after reg_req, held read lowered at edge %0d, COLUMNS_IN raised %0d edges later reads %08h",
+               step, delay_ns, drop_edges + 1, low_edges, value);
+    end
+  endtask
+
+  task automatic test_reg_reset_twice();
+    int step;
+    int failed;
+    int errors_before;
+    real delay;
+    power_up(50.0);
+    step = 0;
+    failed = 0;
+
+    // hold a read through the second pulse
+    $display("tb: read of ID held through a second reg_rst_n");
+    for (int drop_edges = 1; drop_edges <= 3; drop_edges++) begin
+      for (int low_edges = 1; low_edges <= 2; low_edges++) begin
+        for (int k = 0; k <= 30; k++) begin
+          delay = k == 0 ? 0.001 : 0.25 * k;
+          errors_before = errors;
+          reset_port_twice(delay, 1'b0, 1'b0, 0.0, drop_edges, low_edges, step);
+          if (errors != errors_before) begin
+            failed++;
+          end
+          step++;
+        end
+        $display("tb: held read lowered at edge %0d, COLUMNS_IN raised %0d edges later, %0d steps failed so far",
+                 drop_edges + 1, low_edges, failed);
+      end
+    end
+
+    // raise the read during the second pulse or a single pulse
+    $display("tb: read of ID raised during reg_rst_n");
+    for (int k = 0; k <= 30; k++) begin
+      delay = k == 0 ? 0.001 : 0.25 * k;
+      errors_before = errors;
+      reset_port_twice(delay, 1'b1, 1'b0, 0.25 + 1.125 * k, 0, 0, step);
+      if (errors != errors_before) begin
+        failed++;
+      end
+      step++;
+    end
+    for (int k = 0; k < 10; k++) begin
+      errors_before = errors;
+      reset_port_twice(0.0, 1'b1, 1'b1, 0.25 + 3.75 * k, 0, 0, step);
+      if (errors != errors_before) begin
+        failed++;
+      end
+      step++;
+    end
+    $display("tb: %0d of %0d reg_rst_n steps failed", failed, step);
+    check_register(ADDRESS_ID, ID_VALUE, "ID after the reg_rst_n steps");
+  endtask
+
+  // Raise a read, pull rst_n low a set time later, and check the value that every acknowledge carries.
+  task automatic read_across_core_reset(input logic [7:0] address, input logic [31:0] old_value,
+                                        input logic [31:0] new_value, input real delay_ns, input int step);
+    logic [31:0] value;
+    logic [31:0] expected;
+    int rises;
+    bit acknowledged;
+    bit done;
+    real request_ns;
+    real reset_start;
+    real reset_end;
+    real ack_ns;
+    string when;
+    reset_start = 1.0e12;
+    reset_end = 1.0e12;
+    ack_ns = 0.0;
+    acknowledged = 1'b0;
+    done = 1'b0;
+
+    @(negedge reg_clk);
+    reg_write = 1'b0;
+    reg_addr = address;
+    reg_wdata = 32'h0;
+    reg_req = 1'b1;
+    request_ns = $realtime;
+    rises = ack_rises;
+    fork
+      begin
+        #(delay_ns);
+        reset_start = $realtime;
+        pulse_resets(1'b1, 1'b0, RESET_NS);
+        reset_end = $realtime;
+      end
+      begin
+        // drop the request at its acknowledge
+        while (!done) begin
+          @(negedge reg_clk);
+          if (reg_ack === 1'b1 && !acknowledged) begin
+            acknowledged = 1'b1;
+            ack_ns = $realtime;
+            value = reg_rdata;
+            reg_req = 1'b0;
+          end
+          if (acknowledged && reg_ack !== 1'b1) begin
+            done = 1'b1;
+          end
+          if (!acknowledged && $realtime > request_ns + delay_ns + RESET_NS + 40 * REG_PERIOD_NS) begin
+            fail($sformatf("step %0d: read of %02h held through rst_n never acknowledged", step, address));
+            reg_req = 1'b0;
+            done = 1'b1;
+          end
+        end
+      end
+    join
+    repeat (12) @(negedge reg_clk);
+
+    // check the value against the side of the reset that the acknowledge falls on
+    if (!acknowledged) begin
+      return;
+    end
+    if (ack_ns < reset_start) begin
+      when = "before rst_n";
+      expected = old_value;
+    end else if (ack_ns < reset_end) begin
+      when = "while rst_n was low";
+      expected = old_value;
+    end else begin
+      when = "after rst_n";
+      expected = new_value;
+    end
+    $display("tb: step %0d, read of %02h, rst_n %0.3f ns after reg_req, acknowledged %s with %08h",
+             step, address, delay_ns, when, value);
+    if (value !== expected) begin
+      fail($sformatf("step %0d: read of %02h acknowledged %s, %0.3f ns after rst_n fell, returns %08h, expected %08h",
+                     step, address, when, ack_ns - reset_start, value, expected));
+    end
+    if (ack_rises != rises + 1) begin
+      fail($sformatf("step %0d: read of %02h acknowledged %0d times", step, address, ack_rises - rises));
+    end
+  endtask
+
+  task automatic test_read_across_reset();
+    logic [31:0] written;
+    int step;
+    int failed;
+    int errors_before;
+    real delay;
+    power_up(50.0);
+    step = 0;
+    failed = 0;
+
+    $display("tb: reads of ID across rst_n");
+    for (delay = 8.0; delay <= 32.0; delay = delay + 0.25) begin
+      errors_before = errors;
+      read_across_core_reset(ADDRESS_ID, ID_VALUE, ID_VALUE, delay, step);
+      if (errors != errors_before) begin
+        failed++;
+      end
+      step++;
+    end
+
+    $display("tb: reads of ROOT_RE across rst_n");
+    for (delay = 8.0; delay <= 32.0; delay = delay + 0.25) begin
+      written = {1'b0, 7'h35, step[23:0]};
+      write_register(ADDRESS_ROOT_RE, written);
+      errors_before = errors;
+      read_across_core_reset(ADDRESS_ROOT_RE, written, {1'b0, ROOT_RE}, delay, step);
+      if (errors != errors_before) begin
+        failed++;
+      end
+      step++;
+    end
+    $display("tb: %0d of %0d reads across rst_n failed", failed, step);
+    check_register(ADDRESS_ROOT_RE, {1'b0, ROOT_RE}, "ROOT_RE after the rst_n steps");
+  endtask
+
   // Main
 
   initial begin
@@ -1333,6 +1763,18 @@ module fft_engine_tb;
       "head_window": begin
         watchdog_cycles = 40000;
         test_head_window();
+      end
+      "init_held_beat": begin
+        watchdog_cycles = 150000;
+        test_init_held_beat();
+      end
+      "reg_reset_twice": begin
+        watchdog_cycles = 80000;
+        test_reg_reset_twice();
+      end
+      "read_across_reset": begin
+        watchdog_cycles = 120000;
+        test_read_across_reset();
       end
       default: begin
         fail($sformatf("unknown test %s", test_name));
