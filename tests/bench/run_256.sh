@@ -20,4 +20,7 @@ echo "run_256: RTL copied to $build_dir/rtl with POINTS_PER_LANE = 256"
 RTL_DIR="$build_dir/rtl" BUILD_DIR="$build_dir" RUNS="${RUNS:-+test=workload +seed=1
 +test=tlast +seed=3
 +test=registers +seed=4
-+test=constant +seed=9}" tests/bench/run_bench.sh
++test=constant +seed=9
++test=init_held_beat +seed=13
++test=reg_reset_twice +seed=14
++test=read_across_reset +seed=15}" tests/bench/run_bench.sh
