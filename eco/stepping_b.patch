@@ -1,6 +1,6 @@
 diff -ruN a/rtl/fft_engine.sv b/rtl/fft_engine.sv
---- a/rtl/fft_engine.sv	2026-12-29 18:13:37.293936388 +0000
-+++ b/rtl/fft_engine.sv	2026-12-29 18:13:37.296334302 +0000
+--- a/rtl/fft_engine.sv
++++ b/rtl/fft_engine.sv
 @@ -39,6 +39,7 @@
    logic [LANES:0] partition_rst_n;
  
@@ -71,8 +71,8 @@ diff -ruN a/rtl/fft_engine.sv b/rtl/fft_engine.sv
      .beat_half(beat_half),
      .beat_number(beat_number),
 diff -ruN a/rtl/input_port.sv b/rtl/input_port.sv
---- a/rtl/input_port.sv	2026-12-29 18:13:37.305116881 +0000
-+++ b/rtl/input_port.sv	2026-12-29 18:13:37.307408565 +0000
+--- a/rtl/input_port.sv
++++ b/rtl/input_port.sv
 @@ -21,6 +21,9 @@
    output logic column_loaded,
    output logic column_short_event,
@@ -92,8 +92,8 @@ diff -ruN a/rtl/input_port.sv b/rtl/input_port.sv
    // Pick the oldest beat
    assign head_valid = held_valid | accepted;
 diff -ruN a/rtl/register_file.sv b/rtl/register_file.sv
---- a/rtl/register_file.sv	2026-12-29 18:13:37.318184945 +0000
-+++ b/rtl/register_file.sv	2026-12-29 18:13:37.320826546 +0000
+--- a/rtl/register_file.sv
++++ b/rtl/register_file.sv
 @@ -21,9 +21,7 @@
    input  logic column_busy,
    input  logic column_loaded,
@@ -143,8 +143,8 @@ diff -ruN a/rtl/register_file.sv b/rtl/register_file.sv
    always_comb begin
      case (access_index)
 diff -ruN a/tb/fft_engine_tb.sv b/tb/fft_engine_tb.sv
---- a/tb/fft_engine_tb.sv	2026-12-29 18:13:37.331694457 +0000
-+++ b/tb/fft_engine_tb.sv	2026-12-29 18:13:37.334541245 +0000
+--- a/tb/fft_engine_tb.sv
++++ b/tb/fft_engine_tb.sv
 @@ -19,12 +19,12 @@
    localparam int READY = 0;
    localparam int INIT_BUSY = 1;
@@ -160,7 +160,7 @@ diff -ruN a/tb/fft_engine_tb.sv b/tb/fft_engine_tb.sv
    localparam real RESET_NS = 40.0;
    localparam real REG_PERIOD_NS = 4.0;
  
-@@ -555,6 +555,14 @@
+@@ -617,6 +617,14 @@
      end
    endtask
  
@@ -175,7 +175,7 @@ diff -ruN a/tb/fft_engine_tb.sv b/tb/fft_engine_tb.sv
    task automatic check_counts(input int columns_in, input int columns_out);
      check_register(ADDRESS_COLUMNS_IN, columns_in, "COLUMNS_IN");
      check_register(ADDRESS_COLUMNS_OUT, columns_out, "COLUMNS_OUT");
-@@ -789,11 +797,31 @@
+@@ -851,11 +859,31 @@
      send_column(1, NO_TLAST, 1);
      send_column(2, BEATS - 1, 2);
      wait (fill_counting);
@@ -209,7 +209,7 @@ diff -ruN a/tb/fft_engine_tb.sv b/tb/fft_engine_tb.sv
    endtask
  
    task automatic test_registers();
-@@ -1198,6 +1226,7 @@
+@@ -1260,6 +1288,7 @@
    endtask
  
    task automatic test_head();
@@ -217,7 +217,7 @@ diff -ruN a/tb/fft_engine_tb.sv b/tb/fft_engine_tb.sv
      power_up(50.0);
      configure();
      for (int k = 0; k < 2; k++) begin
-@@ -1208,6 +1237,10 @@
+@@ -1270,6 +1299,10 @@
        expect_idle = 1'b0;
        arm_head();
        send_column(k, BEATS - 1, k);
@@ -228,7 +228,7 @@ diff -ruN a/tb/fft_engine_tb.sv b/tb/fft_engine_tb.sv
        wait (column_start_cycle.size() == k + 1);
        check_status({2'b10, k > 0, 2'b01}, "while a column loads");
        wait_spectra(k + 1, 3 * COLUMN_CYCLES);
-@@ -1215,6 +1248,27 @@
+@@ -1277,6 +1310,27 @@
      end
      wait_cycles(100);
      check_counts(2, 2);
@@ -256,7 +256,7 @@ diff -ruN a/tb/fft_engine_tb.sv b/tb/fft_engine_tb.sv
    endtask
  
    task automatic test_constant();
-@@ -1303,7 +1357,7 @@
+@@ -1733,7 +1787,7 @@
          test_backpressure();
        end
        "tlast": begin
@@ -265,7 +265,7 @@ diff -ruN a/tb/fft_engine_tb.sv b/tb/fft_engine_tb.sv
          test_tlast();
        end
        "registers": begin
-@@ -1323,7 +1377,7 @@
+@@ -1753,7 +1807,7 @@
          test_reset_length();
        end
        "head": begin
