@@ -296,7 +296,9 @@ Configuration
 After rst_n the tables are not valid, STATUS.ready is 0 and tready stays
 low. Writing 1 to CONTROL.init requests generation. If columns are in
 flight, the engine stops accepting new ones and starts generation once all
-accepted columns have left. Generation takes at most 6,000 cycles.
+accepted columns have left. A column is accepted once its first beat is
+taken, also a beat taken in the cycle after an early tlast, which the input
+port holds until a half is free. Generation takes at most 6,000 cycles.
 STATUS.init_busy is 1 from the request until the tables are complete, and
 STATUS.ready is 1 from then on.
 
@@ -373,10 +375,15 @@ reg_clk, where reg_rdata is captured and reg_ack rises. The host then
 lowers reg_req, and reg_ack falls after the core has seen it.
 
 * A request pending when rst_n ends runs exactly once afterwards, on the
-  reset register state.
+  reset register state. The core's read data keeps its value through
+  rst_n, so that an acknowledge already crossing back carries the value
+  that was read.
 * A request held through reg_rst_n is cancelled. The port accepts a new
   request only after it has seen reg_req low. A cancelled write may
-  already have been performed.
+  already have been performed. The port samples reg_rst_n through a
+  sync_2ff of its own and finds each pulse's first reg_clk edge there, so
+  every pulse that a rising reg_clk edge sees as separate cancels the
+  request that is high at that edge.
 
 Implementation
 --------------
