@@ -23,7 +23,7 @@ model = ["tb/models/fakeram_256x64.v"]
 scheme = "reset"
 from = ["rst_n", "reg_rst_n"]
 modes = ["func"]
-reason = "each reset is released through a reset_sync in its own domain"
+reason = "each reset is released through a reset_sync in its own domain, and the register port reads the level of each through a sync_2ff on reg_clk"
 
 [[inserted]]
 hold = { scan_en = 0 }
