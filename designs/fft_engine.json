@@ -76,10 +76,7 @@
       "+test=constant +seed=9",
       "+test=backpressure +seed=10",
       "+test=reset_length +seed=11",
-      "+test=head_window +seed=12",
-      "+test=init_held_beat +seed=13",
-      "+test=reg_reset_twice +seed=14",
-      "+test=read_across_reset +seed=15"
+      "+test=head_window +seed=12"
     ]
   },
   "spec": "doc/plan.rst",

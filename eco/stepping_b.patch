@@ -256,7 +256,7 @@ diff -ruN a/tb/fft_engine_tb.sv b/tb/fft_engine_tb.sv
    endtask
  
    task automatic test_constant();
-@@ -1733,7 +1787,7 @@
+@@ -1738,7 +1792,7 @@
          test_backpressure();
        end
        "tlast": begin
@@ -265,7 +265,7 @@ diff -ruN a/tb/fft_engine_tb.sv b/tb/fft_engine_tb.sv
          test_tlast();
        end
        "registers": begin
-@@ -1753,7 +1807,7 @@
+@@ -1761,7 +1815,7 @@
          test_reset_length();
        end
        "head": begin

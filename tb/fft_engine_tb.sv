@@ -1723,6 +1723,11 @@ module fft_engine_tb;
     $readmemh($sformatf("tests/cases/settings_%0d.hex", N), settings);
 
     start_clocks();
+
+    // Run the selected test
+    // The sign-off bench takes at most 12 runs, so the runs registers,
+    // reset_core and reset_reg also take the init and reset tests that
+    // belong with them. Each test can still be run alone by its own name.
     case (test_name)
       "workload": begin
         watchdog_cycles = 60000;
@@ -1737,16 +1742,19 @@ module fft_engine_tb;
         test_tlast();
       end
       "registers": begin
-        watchdog_cycles = 60000;
+        watchdog_cycles = 210000;
         test_registers();
+        test_init_held_beat();
       end
       "reset_core": begin
-        watchdog_cycles = 50000;
+        watchdog_cycles = 170000;
         test_reset_core();
+        test_read_across_reset();
       end
       "reset_reg": begin
-        watchdog_cycles = 40000;
+        watchdog_cycles = 120000;
         test_reset_reg();
+        test_reg_reset_twice();
       end
       "reset_length": begin
         watchdog_cycles = 70000;
