@@ -785,7 +785,7 @@ script                     flow hook                  work
 ``scan.tcl``               ``POST_FLOORPLAN_TCL``     scan flops in place of every flop but the
                                                       synchronizers
 ``macros.tcl``             ``MACRO_PLACEMENT_TCL``    partition row and channels
-``pdn.tcl``                ``PDN_TCL``                rails, M5 to M9 straps, partition vias
+``pdn.tcl``                ``PDN_TCL``                rails, M5 to M7 straps, partition vias
 ``pins.tcl``               ``PRE_IO_PLACEMENT_TCL``   stream, register and scan pin regions
 ``pre_place.tcl``          ``PRE_GLOBAL_PLACE_TCL``   control cluster region and spare cells
 ``spare_groups.tcl``       ``POST_GLOBAL_PLACE_TCL``  root gates locked, a respin spare group
@@ -803,7 +803,6 @@ script                     flow hook                  work
                                                       root gates
 ``clock_routes.tcl``       ``PRE_GLOBAL_ROUTE_TCL``   the clock_trunk rule on the trunks'
                                                       long segments
-``final_pre.tcl``          ``PRE_FINAL_REPORT_TCL``   M8 and M9 resistance for the drop analysis
 ``eco_clock.tcl``          ``ECO_CLOCK_TCL``          ``eco_trunks.tcl``, then
                            (``-eco`` target)          ``eco_limits.tcl``
 ``views.tcl``              (``-views`` target)        partition views, one corner a session,

@@ -21,8 +21,9 @@ Placement
 
 The block was built, timed and signed off in R0. Its outline is the die
 size in Current figures, with the supply straps running north to south.
-The abstract (fft_engine.lef) obstructs M1 to M9 over the whole block, so
-chip wires go around it. Leave room on the west and east edges for the two
+The abstract (fft_engine.lef) obstructs M1 to M7 over the whole block, so
+chip wires on those layers go around it, and M8 and M9 are free for your
+own wires and grid. Leave room on the west and east edges for the two
 streams and on the south edge for the register port, clocks, resets and
 scan.
 
@@ -37,7 +38,7 @@ clocks and resets       clk, rst_n, reg_clk, reg_rst_n                        M5
 register port           reg_req, reg_write, reg_addr[7:0], reg_wdata[31:0],   M5     south
                         reg_ack, reg_rdata[31:0]
 scan                    scan_en, scan_in[23:0], scan_out[23:0]                M5     south
-supplies                VDD, VSS                                              M9     straps
+supplies                VDD, VSS                                              M7     straps
 ======================  ====================================================  =====  =====
 
 Each stream's pins run from south to north at the height of the strip,
@@ -159,18 +160,19 @@ and the port skew in Current figures gives what the block reaches.
 Power
 -----
 
-VDD and VSS are the block's M9 straps, 1.6 um wide, running the full
-height of the block every 10 um for each net, with VSS and VDD 5 um apart.
-The abstract gives each strap as a pin. Put your bumps straight onto them.
+VDD and VSS are the block's M7 straps, 0.544 um wide, running the full
+height of the block every 10.8 um for each net, with VSS and VDD 5.4 um
+apart. The abstract gives each strap as a pin. Run your M8 and M9 grid
+across them and drop vias onto every strap.
 
-Sign-off feeds each rail over all of its M9 straps with ideal supplies,
+Sign-off feeds each rail over all of its M7 straps with ideal supplies,
 and counts the top's own cells and each partition's own power at its
 instance. The project's own drop run of the top (run top-19, not repeated
 on top-35) adds the partitions' load and assumes the chip's bumps:
 
 * bumps on a 40 um pitch for each of VDD and VSS, on one checkerboard with
   the VSS bumps 20 um from the VDD bumps in x and y, each modelled as its
-  16 um pad footprint on the M9 straps rather than as one point
+  16 um pad footprint on the M7 straps rather than as one point
 * 0.7 V supply at the typical corner, with the workload's activity
 * 3 mW for each of the 46 banks
 
@@ -198,7 +200,7 @@ file                corners or modes               contents
 NAME.gds            none                           layout, with the partitions merged at the top; the
                                                    banks (fakeram_256x64) are empty cells, as the kit
                                                    ships them, so your GDS merge must supply them
-NAME.lef            none                           abstract: pins, and obstructions on M1 to M9
+NAME.lef            none                           abstract: pins, and obstructions on M1 to M7
 NAME.v              none                           gate netlist without fill, taps, decap or supplies;
                                                    the top's instantiates fft_lane and fft_split
 NAME_CORNER.spef    SS, TT, FF                     parasitics of the level's own nets; the kit has one
@@ -291,7 +293,10 @@ Current figures
 ---------------
 
 Refresh this table from the runs named in its last column when a run
-replaces them. The top's figures are from run top-35, which signs off at
+replaces them. The top has not been laid out with the current RTL, grid and
+constraints, so its rows still come from runs with the M8 and M9 straps and
+the RTL before the register port, register file and sequencer changes of
+the interface guide's Where requests meet. The top's figures are from run top-35, which signs off at
 the redrawn outline on the partitions of runs lane-14 and split-15 (record
 The top's route repair, and the own checks on the routed top). Its slacks,
 port skew, static drop and power are sign-off's, and the flat timing is the

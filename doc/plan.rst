@@ -484,9 +484,10 @@ Partitions route signals on M2 to M6 and the top on M2 to M7, so that a
 metal-only change can be made above V1. A partition's grid has M1 and M2
 rails and M5 and M6 straps, with its supply pins on M6. The top's own
 cells have the same rails and M5 and M6 straps every 10.8 um, and the top
-adds M7, M8 and M9 straps and feeds the partitions through M7. The chip's bumps
-stand on a 40 um pitch for each of VDD and VSS, modelled as pad footprints
-on the M9 straps. The 3% static drop is shared as 2% at the top and 1%
+adds M7 straps, which feed the partitions and carry the block's supply pins.
+The grid ends on M7, the top's last layer, so that the chip runs its own M8
+and M9 grid over the engines. The chip's bumps stand on a 40 um pitch for
+each of VDD and VSS, modelled as pad footprints on the M7 straps. The 3% static drop is shared as 2% at the top and 1%
 inside each partition, with 3 mW for each SRAM.
 
 Timing
