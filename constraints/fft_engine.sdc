@@ -89,9 +89,10 @@ if {$scan_mode ne "0"} {
     set_input_delay {*}$register_clock -min 0 -add_delay $scan_enable
     # Each domain's flops are timed against their own clock's copy of the
     # budget, because the tester moves scan_en in step with both clocks. The
-    # copy on the other clock is not a path.
-    set_false_path -from [get_clocks clk] -through $scan_enable -to [get_clocks reg_clk]
-    set_false_path -from [get_clocks reg_clk] -through $scan_enable -to [get_clocks clk]
+    # copy on the other clock is bounded by the capturing clock's period
+    # instead of the one core period of the register handshake.
+    set_max_delay $reg_clk_period -ignore_clock_latency -from [get_clocks clk] -through $scan_enable -to [get_clocks reg_clk]
+    set_max_delay $clk_period -ignore_clock_latency -from [get_clocks reg_clk] -through $scan_enable -to [get_clocks clk]
 }
 
 # clock crossings
