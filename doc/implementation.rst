@@ -730,7 +730,8 @@ Top flow
 ~~~~~~~~
 
 You run the top from the project root once the partitions are routed. The
-flow uses 6 threads (``TOP_THREADS``). Runs go to ``build/fft_engine``.
+flow uses 12 threads (``TOP_THREADS``), since it runs alone after the
+partitions. Runs go to ``build/fft_engine``.
 
 ================================  =================================================
 target                            result

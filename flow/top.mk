@@ -2,7 +2,7 @@
 
 FLOW_HOME ?= /opt/orfs/flow
 TOP_BUILD = build/fft_engine
-TOP_THREADS ?= 6
+TOP_THREADS ?= 12
 TOP_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
 
 PARTITION_VIEWS ?= $(TOP_BUILD)/views

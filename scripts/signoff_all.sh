@@ -12,8 +12,8 @@ status=0
 echo "signoff: building the partitions and the top"
 make --no-print-directory -j2 fft_lane-final fft_split-final fft_lane_THREADS=6 fft_split_THREADS=4 || status=1
 make --no-print-directory -j2 fft_lane-eco fft_split-eco fft_lane_THREADS=4 fft_split_THREADS=4 || status=1
-make --no-print-directory fft_engine-final TOP_THREADS=6 || status=1
-make --no-print-directory fft_engine-eco TOP_THREADS=6 || status=1
+make --no-print-directory fft_engine-final TOP_THREADS=12 || status=1
+make --no-print-directory fft_engine-eco TOP_THREADS=12 || status=1
 
 # Take stepping A's routed top to stepping B in metal
 echo "signoff: stepping B"
