@@ -89,6 +89,8 @@ top        top-35c   respin, signoff     not read  not read  not read   n/a     
 top        top-35d   respin, signoff     +10.8     0         +1.3       n/a           0        n/a          517.5 x 319.1
 top        top-36    ECO, signoff        +10.9     0         +1.3       0             0        n/a          517.5 x 319.1
 top        top-36b   respin, signoff     +10.8     0         +1.3       n/a           0        n/a          517.5 x 319.1
+fft_lane   lane-16   ECO, signoff        +4.4      0         +11.6      0             0        53.7%        93.5 x 234.4
+fft_split  split-16  ECO, signoff        +2.9      0         +11.2      0             0        55.5%        67.9 x 234.4
 =========  ========  ==================  ========  ========  =========  ============  =======  ===========  =============
 
 lane-10's and lane-13's rows are sign-off's, lane-11's and lane-12's their
@@ -135,6 +137,11 @@ row is sign-off's, which passes (record Stepping B with stepping A's nets
 held). top-36 is top-35 with the flat threshold round's four swaps, and
 top-36b stepping B made again from it; both rows are sign-off's (record
 The top's flat threshold round).
+lane-16 and split-16 are the partitions rebuilt by make from an empty
+build folder after the reset mends, whose RTL is the top's; their rows
+are sign-off's, with scan_en timed in the shift mode, and every figure
+but the timed endpoints equals lane-14's and split-15's (record Mends at
+reset and init, the top's grid within M7, and scan_en timing).
 Rows lane-8 and split-8 are sign-off's figures on the ECO stage (lane run 7
 and split run 7 of the ECO script as committed; lane-9 and split-9 rebuilt
 them from a clean checkout byte for byte, so they carry their figures);
@@ -203,3 +210,6 @@ Records
   checkout's rebuild of the partitions, the fifth ECO round against the
   port skew window and the slew limits, and the first attempt at the top's
   cell count.
+* ``reset_mends.rst``: lane-16, split-16 and top-37, the three mends at
+  reset and init with their tests, the top's grid within M7, scan_en timed
+  in the shift mode, and the partitions' rebuild.

@@ -47,13 +47,13 @@ fft_lane,cell_area_um2,7547.25
 fft_lane,core_area_um2,21215.6
 fft_lane,die_area_um2,21919.2
 fft_lane,excepted_endpoints,0
-fft_lane,exceptions,3
+fft_lane,exceptions,2
 fft_lane,hold_slack_ns,0.011633
 fft_lane,period_ns,0.909
 fft_lane,power_mw,83.4795
 fft_lane,setup_slack_ns,0.004398
 fft_lane,synth_cells,55548
-fft_lane,timed_endpoints,18612
+fft_lane,timed_endpoints,22996
 fft_lane,wire_length_um,353588
 fft_split,bench_busy_end_ns,17205.8
 fft_split,bench_busy_start_ns,13012.5
@@ -65,11 +65,11 @@ fft_split,cell_area_um2,6067.85
 fft_split,core_area_um2,15272.3
 fft_split,die_area_um2,15920.5
 fft_split,excepted_endpoints,0
-fft_split,exceptions,3
+fft_split,exceptions,2
 fft_split,hold_slack_ns,0.011179
 fft_split,period_ns,0.909
 fft_split,power_mw,41.0603
 fft_split,setup_slack_ns,0.002877
 fft_split,synth_cells,45165
-fft_split,timed_endpoints,10546
+fft_split,timed_endpoints,13029
 fft_split,wire_length_um,270441

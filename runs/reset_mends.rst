@@ -1,0 +1,161 @@
+Mends at reset and init, the top's grid within M7, and scan_en timing
+======================================================================
+
+Commits 20cd0e3 to fc425e1. Three faults at reset and init were mended in
+the RTL of the top, the top's grid was brought within its layers, and
+scan_en was given timing in the shift mode. Both partitions were then
+rebuilt by make from an empty build folder (runs lane-16 and split-16),
+and the top was placed on them (run top-37). The figures below are from
+the logs of those runs and of the checks named with them.
+
+The three faults
+----------------
+
+CONTROL.init and a held first beat. A beat taken in the cycle after an
+early tlast, while no half is free, waits in the input port's hold
+register. The generation waited for both halves and the quiet timer but
+not for that register, and load_grant was blocked while init_busy was 1,
+so the held column waited through the generation and was computed with
+the new tables, while STATUS.busy read 0. The input port now passes its
+hold flag to the sequencer (beat_held): a held beat gets a free half
+whatever init_busy is, and it counts in STATUS.busy. No flop is added.
+
+A second reg_rst_n soon after a first. armed, which records that reg_req
+was seen low, was cleared only in the first cycle of the released reset.
+That reset rises two reg_clk edges after reg_rst_n, so a pulse that began
+within about two cycles of the previous one was taken for the same reset,
+and a read held through it was performed when it ended. The register port
+now samples reg_rst_n through a sync_2ff of its own and finds each pulse's
+first edge there. Four flops are added and one removed. Two pulses with no
+rising reg_clk edge between them cannot be told apart, so the interface
+guide asks for one reg_clk period between pulses.
+
+rst_n while a read's acknowledge crosses back. read_data was cleared at
+the first clk edge after rst_n fell, while an acknowledge already in the
+synchronizer still raised reg_ack, which then carried 0. read_data now
+keeps its value through rst_n. No flop is added.
+
+The tests
+---------
+
+The bench gained three tests, written from the interface guide, which run
+inside the runs registers (init_held_beat), reset_core
+(read_across_reset) and reset_reg (reg_reset_twice), because the sign-off
+bench takes at most 12 runs.
+
+=================  ==================================  ==============
+run                RTL before the mends (4622102)       mended RTL
+=================  ==================================  ==============
+registers, 4       FAIL (1,027 errors in each part)     PASS
+reset_core, 5      FAIL (59 of 194 reads across rst_n)  PASS
+reset_reg, 6       FAIL (62 of 227 reg_rst_n steps)     PASS
+=================  ==================================  ==============
+
+``signoff run signoff/fft_engine.toml --only lock,design,bench,coverage,mutants``
+passes on the mended RTL (bench 16 of 16 items, coverage 3 of 3, mutants
+2 of 2). A first run with the tests as three runs of their own failed the
+design check (``bench/runs: 15 runs (at most 12)``). The mutants draw left
+four survivors: the three known ones (radix4_kernel first_valid,
+fft_lane read_mask[1], the split gate's SE) and survivor 100,
+``'!reg_ack' stuck at 1 in 'acknowledge_valid && request && !reg_ack'``
+in the register port. That mutant recaptures reg_rdata while reg_ack is
+1. read_data changes only on a new access, which cannot start while
+reg_ack is 1, and now keeps its value through rst_n, so the mutant changes
+no value at the ports while reg_rdata is valid. Before the mend, the
+cleared read_data under a late acknowledge would have shown it. It has no
+test. ``make eco-rtl`` passes with the stepping B patch re-based on the
+mended RTL and bench.
+
+The top's grid within M7
+------------------------
+
+The top drew 1.6 um M8 and M9 straps over the whole die and put its
+supply pins on M9. The grid now ends on its M7 straps (0.544 um, 10.8 um
+pitch for each net), which carry the pins, and the abstract obstructs M1
+to M7. Sign-off feeds a rail over its pins on their highest layer, so the
+drop that it reports will run from the M7 straps down. The top has not
+been routed with this grid (see below), so the drop within M7 is not yet
+measured.
+
+scan_en timing
+--------------
+
+No sign-off mode timed scan_en, because both held it constant. The shift
+mode now leaves it free at every level. At the top it takes the scan
+ports' 40% of each clock's period against clk and against reg_clk, and
+the copy on the other clock is bounded by the capturing clock's period. A
+first version made those copies false, and the early sign-off in make ci
+failed it::
+
+    FAIL  constrained  18 of 19 items passed, 143 s
+            fail crossings/shift: reg_clk to clk: no bound on the paths to u_lane0/rst_n, u_lane1/rst_n and 8 more
+
+With the bound, the same early run passes constrained, exceptions and
+sdc. The partitions' timing views for the top now keep scan_en's setup
+arcs.
+
+The rebuild
+-----------
+
+The build folder was empty at the start of this round, so make ran each
+partition's flow and ECO from the committed files at four threads.
+
+Each partition's stamps read only its own RTL, which this round did not
+change, and the flow and ECO files that its stamps read last changed at
+e441366. ``make fft_lane-final fft_lane-eco`` and the split's ran from an
+empty build folder (runs lane-16 and split-16). The lane's detailed route
+took 5,920 s and the split's 3,550 s. ``signoff run signoff/fft_lane.toml
+-j 4 --record`` and the split's (``-j 3``), at fc425e1::
+
+  SIGNOFF PASS fft_lane: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+  SIGNOFF PASS fft_split: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+=========================  =============  =============
+figure                     lane-16        split-16
+=========================  =============  =============
+setup, func, SS            +4.398 ps      +2.877 ps
+hold, func, FF             +11.633 ps     +11.179 ps
+setup, shift, SS           +2,593.9 ps    +3,589.9 ps
+timed endpoints            22,996         13,029
+exceptions                 2              2
+clock skew                 51.3 ps        66.6 ps
+IR drop                    0.45%          0.29%
+power, TT, workload        83.48 mW       41.06 mW
+wire length                353,588 um     270,441 um
+=========================  =============  =============
+
+Every figure but the timed endpoints and the exception count equals
+lane-14's and split-15's. The shift mode's worst setup path now starts at
+scan_en (into u_multiplier.right_sum[17] in the lane and
+u_twiddle_table.bank_write_data[0] in the split), with 2.59 ns and 3.59
+ns to spare at the 10 ns shift period. The timed endpoints grow by the
+partitions' 4,384 and 2,483 scan flops (18,612 and 10,546 before), and
+the exceptions figure reads 2 where it read 3 with scan_en held by case
+analysis. The databases were not compared byte for byte with lane-14's
+and split-15's, which the empty build no longer held.
+
+The own checks on the two ECO stages (``check_floorplan.py``,
+``slvt_share.py``, ``spare_coverage.py``)::
+
+  fft_lane    utilization              PASS  53.7% (7624 um2 of cells and taps over 14193 um2 free, 53.0 to 54.0% routed)
+  fft_lane    slvt share               PASS  26.9% of 64311 cells (L 14487, R 32530, SL 17294), 25.8% of 7537 um2, at most 28.0% by count
+  fft_lane    spare share              PASS  2.45% (187.0 um2 of spares without their ties in 7624 um2 of standard cells, at least 2.0%)
+  fft_split   utilization              FAIL  55.5% (6136 um2 of cells and taps over 11059 um2 free, 53.0 to 54.0% routed)
+  fft_split   slvt share               PASS  27.4% of 53426 cells (L 18573, R 20207, SL 14646), 27.3% of 6059 um2, at most 28.0% by count
+  fft_split   spare share              PASS  2.47% (151.5 um2 of spares without their ties in 6136 um2 of standard cells, at least 2.0%)
+
+The other items of the floorplan check pass on both (8 of 8 and 7 of 8).
+The split's utilization is the open item split_utilization.
+
+.. SCAN
+
+What was not run
+----------------
+
+The top's flow past placement, its ECO stage and sign-off, stepping B's
+respin and sign-off, flat timing, scan shift, four-state reset and idle
+power on the mended design, and the hand-off views. A full top flow and
+ECO take about 2 h and 3.5 h, which did not fit after the partitions'
+rebuild in the same session. The respin script builds stepping B's status
+bit at read_data[3], whose flop lost its reset term in the third mend; it
+has not been run on a netlist with that change.

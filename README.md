@@ -16,98 +16,91 @@ with 46 SRAM banks in all.
 
 **The design is not signed off.** A design with an open item is not
 signed off, and signoff/pending lists every open item with its best
-figure and its cause. Each level's own `signoff run` gives SIGNOFF PASS:
+figure and its cause. The RTL of the top changed in this round (three
+mends at reset and init), the top's grid and supply pins now end on M7,
+and scan_en is timed in the shift mode at every level (record Mends at
+reset and init, the top's grid within M7, and scan_en timing). Both
+partitions were rebuilt by make from an empty build folder. The top has
+not yet been laid out with the current RTL, grid and constraints, so
+neither stepping has a signed-off layout of the current design.
 
 | level | run | commits | sign-off |
 |---|---|---|---|
-| fft_lane | lane-14 (rebuilt byte for byte as lane-15) | flow 2136593, ECO c6ec7f4, sign-off e1b2e80 | SIGNOFF PASS; setup +4.4 ps at SS, hold +11.6 ps at FF |
-| fft_split | split-15 | flow 1e7fdab, ECO 9a93f82, sign-off 064b7c4 | SIGNOFF PASS, also with `--release`; setup +2.9 ps, hold +11.2 ps |
-| fft_engine, stepping A | top-36 (top-35 with the flat threshold round) | flow 6e9f404, ECO rounds 1bd4b23, route repair 741d7cb, hold, threshold and flat threshold rounds 22d179c | SIGNOFF PASS at 22d179c (29 checks); setup +10.9 ps, hold +1.3 ps |
-| fft_engine, stepping B | top-36b, `make respin` on top-36 | respin and sign-off 22d179c | SIGNOFF PASS at 22d179c (30 checks, [frozen] against top-36 among them); setup +10.8 ps, hold +1.3 ps, head of column 2 cycles |
+| fft_lane | lane-16, rebuilt by make from an empty build folder | flow and ECO files last changed at e441366, sign-off fc425e1 | SIGNOFF PASS (28 checks); setup +4.4 ps at SS, hold +11.6 ps at FF, shift mode with scan_en timed +2,593.9 ps |
+| fft_split | split-16, rebuilt by make from an empty build folder | flow and ECO files last changed at e441366, sign-off fc425e1 | SIGNOFF PASS (28 checks); setup +2.9 ps, hold +11.2 ps, shift mode +3,589.9 ps |
+| fft_engine, stepping A | top-37, laid out on lane-16 and split-16 | flow and ECO by make at d04e97e | not yet run on the current RTL; the last SIGNOFF PASS was top-36 at 22d179c (setup +10.9 ps, hold +1.3 ps), the RTL before the mends with M8 and M9 straps |
+| fft_engine, stepping B | not made on the mended stepping A | patch re-based at ea18d9f and 57dafb9 | not run; `make eco-rtl` passes (15 bench runs and the lane gate probe); the last SIGNOFF PASS was top-36b at 22d179c |
 
-Closed in the latest runs (records in runs/): flat setup. The top's ECO
-stage now ends with a flat threshold round, which times the top flat with
-the partitions and swaps top cells on the flat setup paths to SLVT, with
-no cell or wire moved (record The top's flat threshold round). On top-35's
-stage it swapped four buffers on u_sequencer/seq_init's path into the
-split: that endpoint went from -25.4 to +50.5 ps, and flat timing on
-top-36 passes setup and hold in both modes at both corners (setup +2.9 ps
-at SS, hold +5.2 ps func and +1.3 ps shift at FF). The flat check still
-fails at FF, on skew alone (core_skew). The round's rerun of the hold and
-threshold rounds gave top-35's database byte for byte, so top-36 is top-35
-with four new masters. On top-36, sign-off passes with the figures of
-top-35 (port skew 21.3 ps against 45.45 ps, the drop at 1.59% VDD and
-1.77% VSS against 2%, 405.4 mW), four-state reset passes, and idle power
-passes at 12.12% (busy 189.70 mW, idle 22.99 mW). Stepping B was made
-again from top-36 (top-36b: the same 37 nets changed, 17 spares, 0
-violations after the second route iteration, every held net's wire
-unchanged) and signs off. Not run on top-36 or top-36b: scan shift (run
-on top-34's netlist, whose chains top-36 keeps, and on top-35d), stepping
-B's own checks (flat timing, four-state, scan shift and idle power ran on
-top-35d), the hand-off views (written from top-35 and top-35d), and the
-`--release` runs (passed on top-35 and top-35d). Earlier: the respin
-holds every net of stepping A that it does not change as a FIXED wire
-(record Stepping B with stepping A's nets held), and the top at its
-outline signs off (record The top's route repair, and the own checks on
-the routed top).
+Closed in this round:
+
+- The three RTL faults, each with a test that fails on the RTL before
+  the mend and passes after it: a first beat held after an early tlast
+  now loads with the old tables before a pending generation, and counts
+  in STATUS.busy; every reg_rst_n pulse that a rising reg_clk edge sees
+  cancels the request that is high at its first edge; and read data
+  keeps its value through rst_n, so an acknowledged read carries it. The
+  function checks pass on the top (bench, coverage, mutants).
+- The top's supply layers: the grid ends on the M7 straps, which carry
+  the pins (locked limit routing.top_supply_layer, M7 at the top and M6
+  in the partitions). The drop within M7 is measured once the top is
+  routed.
+- scan_en timing: the shift mode leaves scan_en free at every level, with
+  a 4.0 ns budget against each of clk and reg_clk at the top, given in
+  the integration guide's port budgets. The early sign-off of the top
+  passes constrained, exceptions and sdc with it.
 
 Open (signoff/pending):
 
-- flat_timing_b: stepping B's flat timing and other own checks were last run on
-  top-35d, not on top-36b.
-- core_skew: the core domain spreads 99.4 ps at SS (within 100 ps) and
-  107.8 ps at FF on top-36 (stepping B, top-35d: 99.1 and 107.6 ps). It is
-  the only miss of the flat timing check on top-36.
-- partition_skew: the lane's skew is 51.3 ps and the split's 66.6 ps,
-  against the plan's 50 ps. Sign-off does not judge it.
+- top_layout: the top has not been laid out with the current RTL, grid
+  and constraints. The top's sign-off, its drop within M7, flat timing,
+  scan shift, four-state reset and idle power are unmeasured on it.
+  `make fft_engine-final` and `make fft_engine-eco` (about 2 h and 3.5 h)
+  come next.
+- stepping_b: stepping B has not been made on the mended stepping A.
+- core_skew: last measured on top-36 (99.4 ps at SS, 107.8 ps at FF,
+  against 100 ps).
+- partition_skew: the lane's skew is 51.3 ps and the split's 66.6 ps on
+  lane-16 and split-16, against the plan's 50 ps. Sign-off does not judge
+  it.
 - split_utilization: the split routes at 55.5%, over the floorplan
   check's 53% to 54%.
-- top_rebuild: make has not rebuilt the top from a clean checkout. top-35
-  was built stage by stage at the commits above; top-36's last stage ran
-  by make at 22d179c on it. A clean rebuild of the partitions was started
-  in a folder of its own: the split's flow reproduced split-15's routed
-  database byte for byte (same MD5 of 6_final.odb), and the lane's
-  detailed route was stopped twice by the kernel's out-of-memory killer
-  while the top's sign-offs ran beside it.
 
 Weaknesses that are not misses:
 
-- Hold at FF on the top is +1.3 ps, on a scan stitch from
-  u_output_port/buffer_data[9][57] to buffer_data[5][58] with no cell
-  between them. That is under the ECO's 12 ps margin. The hold threshold
-  round has nothing to swap there.
-- The mutants check passes on the top with 3 survivors (its run at
-  commit c8d08cc, with the bench run test=head_window): radix4_kernel
-  first_valid (valid stuck at 1), fft_lane read_mask[1] stuck at 1, and
-  the split gate's SE inverted. The run on top-35's sign-off had a fourth,
-  a constant bit of the sequencer's half_timer, which test=head_window now
-  kills. The three left change no output under the specification: the
-  kernel's results register is read only under context flags that reset
-  clears; the extra bank 1 reads reach no valid word; and an always-open
-  split gate only costs power, since every valid bit in the split stays 0
-  while it would be closed. These are listed here and have no test.
-  Stepping B's draw keeps the fourth as well (survivor 28, the
-  half_timer bit): its bench expects the first beat at E + 2 on both
-  sides of the open-gate window, because stepping B's gates open on the
-  valid input. Whether that bit changes any output of stepping B was not
-  looked into.
+- Hold at FF on top-36 was +1.3 ps, on a scan stitch with no cell between
+  two flops, under the ECO's 12 ps margin.
+- The mutants check passes on the top with 4 survivors (its run at commit
+  57dafb9): radix4_kernel first_valid (valid stuck at 1), fft_lane
+  read_mask[1] stuck at 1, the split gate's SE inverted, and the register
+  port's recapture of reg_rdata while reg_ack is 1 (survivor 100). None
+  changes an output under the specification: the kernel's results
+  register is read only under context flags that reset clears; the extra
+  bank 1 reads reach no valid word; an always-open split gate only costs
+  power, since every valid bit in the split stays 0 while it would be
+  closed; and read_data changes only on a new access, which cannot start
+  while reg_ack is 1, and keeps its value through rst_n. These are listed
+  here and have no test. Stepping B's last draw (on top-35d) also kept
+  survivor 28, a half_timer bit; whether it changes any output of
+  stepping B was not looked into.
 - Bank timing rests on the kit's typical-only bank view, so paths through
   the banks are estimates.
+- make ci took 1,744 s on a clean clone of commit 57dafb9 with an empty
+  HOME while the partitions' ECOs ran beside it; its top early check then
+  failed on the false paths that commit fc425e1 replaced, and that check
+  alone was run again and passes.
 
-`signoff run --release`: fft_lane gives SIGNOFF PASS (29 checks) and
-fft_split SIGNOFF PASS (29 checks) on lane-14 and split-15, both started
-at commit e3d0d58, before the bench gained test=head_window (commit
-4d7ce0e). fft_engine gives SIGNOFF PASS (30 checks) on top-35 from the
-tree of commit 3b3c3ea, with test=head_window, and stepping B SIGNOFF
-PASS (31 checks) on top-35d from the tree of commit 14806b9 (records in
-build/signoff/*_release; record Stepping B with stepping A's nets held).
-These release runs were not repeated on top-36 and top-36b. Release 1.0 is not declared, because the items above stay open, and make
-has not rebuilt the top from a clean checkout.
+Release: no `--release` run was made in this round, and release 1.0 is
+not declared, because the top and stepping B have no layout of the
+current design. The earlier release runs (lane-14, split-15, top-35,
+top-35d) were on the RTL before the mends.
 
 ## Targets and results
 
-Figures name their run (runs/README.rst). The partitions' figures come from
-lane-14 and split-15, and the top's from top-36 (sign-off, flat timing,
+Figures name their run (runs/README.rst). The top's figures come from
+runs laid out before this round's RTL mends, with M8 and M9 straps, and
+stand until the top is laid out again (top_layout). The partitions' figures come from
+lane-16 and split-16 (make from an empty build folder; sign-off at
+fc425e1, with the same figures as lane-14 and split-15), and the top's from top-36 (sign-off, flat timing,
 four-state reset and idle power at 22d179c; the other own checks on
 top-35 at 741d7cb, and scan shift on top-34's netlist at f0eee5f).
 Stepping B's come from top-36b (make respin and sign-off at 22d179c) and
@@ -117,17 +110,17 @@ its own checks from top-35d (3b3c3ea, idle power at c5e729b).
 |---|---|---|---|
 | column interval | at most 4,608 cycles | 4,608 | signoff bench, test=workload |
 | head of column | stepping A first beat at E + 3 on an idle engine, stepping B at E + 2 | 3 cycles idle, and 2 in stepping B; test=head_window also holds the RTL's measured open-gate window (E + 2 at 58 cycles after the lanes' last work, E + 3 at 73) | bench test=head and test=head_window, make eco-rtl |
-| core clock at SS | 0.909 ns, no negative slack | lane-14 +4.4 ps; split-15 +2.9 ps; top-36 +10.9 ps (sign-off); flat over all levels +2.9 ps on top-36 (-25.4 ps on top-35) | signoff slack; flat_timing.sh |
-| hold at FF | no negative slack | lane-14 +11.6 ps; split-15 +11.2 ps; top-36 +1.3 ps; flat +5.2 ps (func), +1.3 ps (shift) on top-36 | signoff slack; flat_timing.sh |
-| scan shift at 100 MHz | timed | shift mode setup +698.2 ps at SS on top-35; all chains of every level shift in simulation on the routed netlists | signoff slack (shift), scan_shift.py |
-| SLVT share | at most 28% a level | lane-14 26.9%; split-15 27.4%; top-35 16.1% | slvt_share.py |
-| partition utilization | 54% (the floorplan check holds 53% to 54%) | lane-14 53.7%; split-15 55.5% (open) | check_floorplan.py |
+| core clock at SS | 0.909 ns, no negative slack | lane-16 +4.4 ps; split-16 +2.9 ps; top-36 +10.9 ps (sign-off); flat over all levels +2.9 ps on top-36 (-25.4 ps on top-35) | signoff slack; flat_timing.sh |
+| hold at FF | no negative slack | lane-16 +11.6 ps; split-16 +11.2 ps; top-36 +1.3 ps; flat +5.2 ps (func), +1.3 ps (shift) on top-36 | signoff slack; flat_timing.sh |
+| scan shift at 100 MHz | timed | scan_en timed in the shift mode at every level: lane-16 +2,593.9 ps and split-16 +3,589.9 ps at SS (from scan_en); the top not yet on a layout (its early sign-off passes); shift mode setup +698.2 ps at SS on top-35; all chains of every level shift in simulation on the routed netlists | signoff slack (shift), scan_shift.py |
+| SLVT share | at most 28% a level | lane-16 26.9%; split-16 27.4%; top-35 16.1% | slvt_share.py |
+| partition utilization | 54% (the floorplan check holds 53% to 54%) | lane-16 53.7%; split-16 55.5% (open) | check_floorplan.py |
 | die area | at most 21,920 (lane), 15,930 (split), 165,300 um2 (top) | lane 21,919 um2, split 15,921 um2, top 165,170 um2 (517.536 x 319.14 um) | signoff goals |
 | top shape | 1.6:1, channels at most 12 um | 1.622:1 within the check's 3%, channels 10.01 um, the control cluster 117 um | floorplan check |
 | pin sides | input west, output east, register port and clocks south | every port on its edge | floorplan check |
-| routing layers | partitions M1-M6, top M1-M7 | signal wires within M2-M7 on top-35, within M2-M6 on the partitions | floorplan check |
-| static IR drop | 3% (2% top, 1% partition) | lane-14 0.45%; split-15 0.29%; top-35 VDD 1.59%, VSS 1.77%, with each partition's own power at its instance | signoff ir |
-| skew | within 100 ps over the core domain, 50 ps in a partition | flat 99.4 ps at SS and 107.8 ps at FF on top-36 (open); lane-14 51.3 ps, split-15 66.6 ps (open); port skew 21.3 ps on top-35 against 45.45 ps | flat_timing.sh, signoff clocks |
+| routing layers | partitions M1-M6, top M1-M7, supply included | signal wires within M2-M7 on top-35, within M2-M6 on the partitions; supply grid and pins within M6 in the partitions; the top's grid now ends on M7 (top-35 and top-36 had M8 and M9 straps), not yet routed | floorplan check, signoff routing |
+| static IR drop | 3% (2% top, 1% partition) | lane-16 0.45%; split-16 0.29%; top-35 VDD 1.59%, VSS 1.77% with the M8 and M9 straps, each partition's own power at its instance; within M7 not yet measured | signoff ir |
+| skew | within 100 ps over the core domain, 50 ps in a partition | flat 99.4 ps at SS and 107.8 ps at FF on top-36 (open); lane-16 51.3 ps, split-16 66.6 ps (open); port skew 21.3 ps on top-35 against 45.45 ps | flat_timing.sh, signoff clocks |
 | idle power | at most 15% of full load | 12.12% on top-36 (busy 189.70 mW, idle 22.99 mW); 12.12% on stepping B (top-35d) | idle_power.py |
 | power | reported | 405.4 mW at TT on the workload (top-36, partitions' own runs included) | signoff power |
 | spare cells | 2% of cell area, 30 um coverage | lane 2.45%, 21.4 um; split 2.47%, 21.3 um; top 2.58%, 23.5 um | spare_coverage.py |
