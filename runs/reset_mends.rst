@@ -147,7 +147,15 @@ The own checks on the two ECO stages (``check_floorplan.py``,
 The other items of the floorplan check pass on both (8 of 8 and 7 of 8).
 The split's utilization is the open item split_utilization.
 
-.. SCAN
+``scripts/scan_shift.py --level fft_lane`` and ``--level fft_split`` on
+the two ECO stages' netlists::
+
+  scan_shift: fft_lane: chain 0 passes, 258 bits out after 1039 cycles, inverted
+  scan_shift: fft_lane   PASS
+  scan_shift: fft_split: chain 3 passes, 257 bits out after 576 cycles, not inverted
+  scan_shift: fft_split  PASS
+
+Every one of the four chains of each partition passes.
 
 What was not run
 ----------------
