@@ -5,7 +5,7 @@ Commits 20cd0e3 to fc425e1. Three faults at reset and init were mended in
 the RTL of the top, the top's grid was brought within its layers, and
 scan_en was given timing in the shift mode. Both partitions were then
 rebuilt by make from an empty build folder (runs lane-16 and split-16),
-and the top was placed on them (run top-37). The figures below are from
+and the top was laid out on them (run top-37). The figures below are from
 the logs of those runs and of the checks named with them.
 
 The three faults
@@ -157,13 +157,81 @@ the two ECO stages' netlists::
 
 Every one of the four chains of each partition passes.
 
+The top's layout (top-37)
+-------------------------
+
+``make fft_engine-final`` and ``make fft_engine-eco`` at d04e97e, on
+lane-16's and split-16's views, on 12 threads (the top now runs alone).
+The placed top came first, in the previous build at the same inputs, for
+the project's IR run (``make fft_engine-ir``, 40 um bump pitch on the M7
+straps): with the top's own cells alone it read 1.84% on VDD and 1.64% on
+VSS. With the partitions at their vectorless cell power (about 307 mW a
+lane) it read 21.84% and 19.60%, against 7.41% and 7.98% on top-19 with the
+M8 and M9 straps; that cell load is 3.7 times the lane's workload
+power, and sign-off feeds the grid over its pins instead of bumps.
+
+The flow (placement, clock tree, global route, detailed route, fill)
+took 2 h 10 min. The global route left no overflow (M7 at 0.69% of its
+resource), and the detailed route took 66 minutes at 19.5 GB to no
+violation. On 6_final the ECO's first reading was setup -53.7 ps at SS
+(TNS -643.6 ps) and hold +3.2 ps at FF.
+
+``signoff run`` with ``--only power,ir`` on a copy of the configuration
+that names 6_final (so SIGNOFF PARTIAL, not a sign-off)::
+
+  PASS  power        4 of 4 items passed, 331 s
+  PASS  ir           2 of 2 items passed, 926 s
+          note: static, with ideal supplies: VDD over its 47 pin shapes on M7; VSS over its 48 pin shapes on M7
+  figures: power_mw=404.57
+
+The drop within M7 reads 1.25% on VDD and 1.40% on VSS (9.77 mV) against
+the top's 2%. The ECO changes no supply wire, but this is not the signed
+figure of the ECO stage.
+
+``make fft_engine-eco`` then ran every stage from 04:30 to 07:18 (2 h
+48 min). Its own readings (OpenROAD on its own extraction, the top's
+paths with the partitions' views)::
+
+  round 1  start    setup SS -53.7 ps (TNS -643.6 ps), hold FF 3.2 ps
+  round 1  repaired setup SS +12.7 ps, hold FF +12.0 ps
+  round 1  routed   setup SS -112.5 ps (TNS -878.3 ps), hold FF -5.0 ps   (whole top, 0 violations, 79 min)
+  round 2  repaired setup SS +11.1 ps, hold FF +12.0 ps
+  round 2  routed   setup SS -27.0 ps (TNS -226.5 ps), hold FF +2.5 ps    (390 changed nets, 0 violations, 55 min)
+  route repair      0 violations to repair, 7_eco_3 as 7_eco_2
+  hold round        0 cells swapped
+  threshold round   11 cells to SLVT, setup SS -27.0 to +10.3 ps, hold FF +2.5 ps
+  flat round        6 top buffers to SLVT: flat setup +2.9 ps at SS, flat hold +6.6 ps (func) and +2.5 ps (shift) at FF; shift setup +798.0 ps
+  7_eco             setup SS +10.3 ps, hold FF +2.5 ps, SLVT 9,538 of 58,712 top cells (16.25%)
+
+As on top-33 to top-36, the route of each round takes back what its
+repair gained, and the threshold rounds, which move no cell and no wire,
+close setup. Hold at FF stands at +2.5 ps on the ECO's reading, under its
+12 ps margin, as on top-36 (+1.3 ps).
+
+The own checks on top-37's 7_eco, started when the ECO ended::
+
+  check_floorplan.py --level fft_engine   14 passed, 0 failed (routing layers MIN M2 MAX M7; scan chains 4, 7,265 flops linked)
+  slvt_share.py                           PASS  16.2% of 58712 cells
+  spare_coverage.py                       PASS  2.57%, farthest row point 23.5 um
+  four_state.py --view both               rtl PASS, gate PASS (54 of 54 signals known after reset)
+  flat_timing.sh
+    mode=func corner=slow  wns_ps=2.9   hold_ps=12.4 skew_ps=94.2  result=PASS
+    mode=func corner=fast  wns_ps=160.2 hold_ps=6.6  skew_ps=100.3 result=FAIL (skew over 100 ps)
+    mode=shift corner=slow wns_ps=696.8 hold_ps=12.4 skew_ps=94.2  result=PASS
+    mode=shift corner=fast wns_ps=798.0 hold_ps=2.5  skew_ps=100.3 result=FAIL (skew over 100 ps)
+  flat_timing.sh result: FAIL in 2 of 4 sessions, both on skew at FF
+
+Idle power (its netlist simulation takes about half an hour) was still
+running when the round ended and was stopped; it has no result on top-37
+from that round. The skew at FF is the open item core_skew, 7.5 ps less
+than on top-36.
+
 What was not run
 ----------------
 
-The top's flow past placement, its ECO stage and sign-off, stepping B's
-respin and sign-off, flat timing, scan shift, four-state reset and idle
-power on the mended design, and the hand-off views. A full top flow and
-ECO take about 2 h and 3.5 h, which did not fit after the partitions'
-rebuild in the same session. The respin script builds stepping B's status
-bit at read_data[3], whose flop lost its reset term in the third mend; it
-has not been run on a netlist with that change.
+``signoff run`` on top-37 (about 75 minutes), which the ECO's end left no
+time for in this round; scan shift at the top and idle power on top-37;
+stepping B's respin and sign-off;
+the hand-off views; and the ``--release`` runs. The respin script builds
+stepping B's status bit at read_data[3], whose flop lost its reset term
+in the third mend; it has not been run on a netlist with that change.
