@@ -91,7 +91,7 @@ top        top-36    ECO, signoff        +10.9     0         +1.3       0       
 top        top-36b   respin, signoff     +10.8     0         +1.3       n/a           0        n/a          517.5 x 319.1
 fft_lane   lane-16   ECO, signoff        +4.4      0         +11.6      0             0        53.7%        93.5 x 234.4
 fft_split  split-16  ECO, signoff        +2.9      0         +11.2      0             0        55.5%        67.9 x 234.4
-top        top-37    routed ECO          +10.3     0         +2.5       0             0        n/a          517.5 x 319.1
+top        top-37    ECO, signoff        +10.3     0         +2.5       0             2        n/a          517.5 x 319.1
 =========  ========  ==================  ========  ========  =========  ============  =======  ===========  =============
 
 lane-10's and lane-13's rows are sign-off's, lane-11's and lane-12's their
@@ -144,8 +144,9 @@ are sign-off's, with scan_en timed in the shift mode, and every figure
 but the timed endpoints equals lane-14's and split-15's (record Mends at
 reset and init, the top's grid within M7, and scan_en timing).
 top-37 is the top laid out by make on them with the mended RTL and the
-M7 grid; its row is its ECO stage's own extraction (sign-off not yet
-run), overflow its flow's global route and DRC its routes' count.
+M7 grid; its row is sign-off's (at a25a191), which fails on routing alone
+with the two M5 spacing violations in its DRC column (record Mends at
+reset and init, section Sign-off of top-37).
 Rows lane-8 and split-8 are sign-off's figures on the ECO stage (lane run 7
 and split run 7 of the ECO script as committed; lane-9 and split-9 rebuilt
 them from a clean checkout byte for byte, so they carry their figures);

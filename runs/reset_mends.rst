@@ -226,12 +226,71 @@ running when the round ended and was stopped; it has no result on top-37
 from that round. The skew at FF is the open item core_skew, 7.5 ps less
 than on top-36.
 
+Sign-off of top-37
+------------------
+
+``signoff run signoff/fft_engine.toml -j 4 --record`` at a25a191 on
+top-37's 7_eco, 14:19 to 18:15 (the DRC deck's 333 windows took most of
+it)::
+
+  PASS  slack        33 of 33 items passed
+  PASS  power        4 of 4 items passed
+  PASS  clocks       16 of 16 items passed
+  PASS  ir           2 of 2 items passed
+          note: static, with ideal supplies: VDD over its 47 pin shapes on M7; VSS over its 48 pin shapes on M7
+  PASS  mutants      2 of 2 items passed   (survivors 4, 8, 13 and 100, as on the RTL check)
+  PASS  lvs          7 of 7 items passed
+  PASS  drc          3 of 3 items passed
+  FAIL  routing      5 of 6 items passed
+          fail rules/Metal_Spacing/M5: 2 in routing/violations.txt: lane_clk[0] and net35328 at 68.880 66.300 um,
+               lane_clk[2] and u_crossbar/net34351 at 194.880 42.852 um
+  SIGNOFF FAIL fft_engine (not signed off): 28 passed; failed: routing
+
+Figures from its report: setup +10.3 ps at SS, hold +2.5 ps at FF, shift
+mode setup +696.8 ps at SS, drop 1.40% (9.77 mV), power 405.3 mW, clock
+skew 88.7 ps, port skew 51.2 ps, 40,485 timed endpoints, wire 775,872 um.
+
+The two violations have one cause. The trunks' rule clock_trunk
+(clock_routes.tcl) is 0.072 um wide on M5 with 0.048 um spacing; the
+LEF's spacing table asks 0.072 um beside a wire wider than 0.025 um. In
+the routed DEF, lane_clk[0]'s M5 trunk runs at x = 68.940 um
+(68.904 to 68.976 um) and net35328's M5 jog at x = 68.844 um (to
+68.856 um), 0.048 um apart. The rule is also under the table on M6 and
+M7 (0.064 um against 0.072 um), with no wire too near there. The router's
+own report on the ECO's routes showed neither violation, so the route
+repair had nothing to repair, and ``drt::check_drc`` over a box about
+each trunk on the database did not report them either.
+
+A probe (flow/fft_engine/trunk_spacing_probe.tcl) measures every net's
+M5 to M7 shapes against the trunks' and names the same two wires, in
+48 s. Two repairs built on it in the route repair stage were run and did
+not clear them, so neither is in the flow and top-37 stands as laid out:
+
+- the rule's spacing raised to the table's on M5 to M7, and the two
+  signal nets' wires taken off and routed again: in each of three
+  attempts the router put both back at the same place, 0.048 um from
+  the trunks, and the stage stopped with FLW-0973 (41 minutes);
+- the same, with the two trunks' wires taken off instead: the first
+  attempt's route had not ended after 2 h 25 min and was stopped.
+
+The next layout of the top needs the rule's spacing at the LEF's for its
+width in clock_routes.tcl, or its M5 to M7 width at the layer's own, as
+M4 has; either changes the trunks' routes and so the clock balance.
+
+The own checks run beside the sign-off on top-37's 7_eco::
+
+  idle_power.py      busy_mw=189.67 idle_mw=22.89 ratio_pct=12.07 limit_pct=15 parasitics=3_of_3_levels result=PASS
+  scan_shift.py --level fft_engine   24 chains, fft_engine PASS
+
+``make respin`` ran beside the sign-off on 6 threads and was killed out
+of memory at 70% of its detailed route (the sign-off's routing tiles and
+the respin's router together passed the machine's 47 GB); it was not run
+again, so stepping B has no layout on the mended stepping A.
+
 What was not run
 ----------------
 
-``signoff run`` on top-37 (about 75 minutes), which the ECO's end left no
-time for in this round; scan shift at the top and idle power on top-37;
-stepping B's respin and sign-off;
+Stepping B's respin and sign-off;
 the hand-off views; and the ``--release`` runs. The respin script builds
 stepping B's status bit at read_data[3], whose flop lost its reset term
 in the third mend; it has not been run on a netlist with that change.

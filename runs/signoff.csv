@@ -5,19 +5,19 @@ fft_engine,bench_column_cycles,4608
 fft_engine,bench_head_cycles,3
 fft_engine,bench_idle_end_ns,26324.9
 fft_engine,bench_idle_start_ns,24505.1
-fft_engine,cell_area_um2,7647.55
+fft_engine,cell_area_um2,7666.35
 fft_engine,core_area_um2,163364
 fft_engine,die_area_um2,165166
-fft_engine,excepted_endpoints,300
-fft_engine,exceptions,8
-fft_engine,hold_slack_ns,0.001331
-fft_engine,max_delays_ns,0.909
+fft_engine,excepted_endpoints,22898
+fft_engine,exceptions,10
+fft_engine,hold_slack_ns,0.002548
+fft_engine,max_delays_ns,10.909
 fft_engine,period_ns,0.909
-fft_engine,power_mw,405.425
-fft_engine,setup_slack_ns,0.010892
-fft_engine,synth_cells,39156
-fft_engine,timed_endpoints,32951
-fft_engine,wire_length_um,767058
+fft_engine,power_mw,405.339
+fft_engine,setup_slack_ns,0.010279
+fft_engine,synth_cells,39154
+fft_engine,timed_endpoints,40485
+fft_engine,wire_length_um,775872
 fft_engine_b,bench_busy_end_ns,17205.8
 fft_engine_b,bench_busy_start_ns,13012.5
 fft_engine_b,bench_column_cycles,4608

@@ -10,7 +10,7 @@ port on its own clock. The engine has three levels: the top (fft_engine)
 over four lane partitions (fft_lane) and one split partition (fft_split),
 with 46 SRAM banks in all.
 
-![routed top-35 (commit 741d7cb), whose cells and wires top-36 keeps: four lanes and the split over the 83 um strip](runs/fft_engine_route.png)
+![routed top-37 (make at d04e97e), its ECO stage: four lanes and the split over the 83 um strip](runs/fft_engine_route.png)
 
 ## Status
 
@@ -21,16 +21,19 @@ mends at reset and init), the top's grid and supply pins now end on M7,
 and scan_en is timed in the shift mode at every level (record Mends at
 reset and init, the top's grid within M7, and scan_en timing). Both
 partitions were rebuilt by make from an empty build folder and sign
-off. The top was laid out again by make on them (top-37, flow and ECO),
-but its sign-off has not been run yet, so neither stepping has a
+off. The top was laid out again by make on them (top-37, flow and ECO).
+Its sign-off (`signoff run signoff/fft_engine.toml --record`, at a25a191)
+passes 28 checks and fails one: routing, with two M5 signal wires 0.048 um
+from the clock trunks where the LEF asks 0.072 um (record Mends at reset
+and init, section Sign-off of top-37). So neither stepping has a
 signed-off layout of the current design.
 
 | level | run | commits | sign-off |
 |---|---|---|---|
 | fft_lane | lane-16, rebuilt by make from an empty build folder | flow and ECO files last changed at e441366, sign-off fc425e1 | SIGNOFF PASS (28 checks); setup +4.4 ps at SS, hold +11.6 ps at FF, shift mode with scan_en timed +2,593.9 ps |
 | fft_split | split-16, rebuilt by make from an empty build folder | flow and ECO files last changed at e441366, sign-off fc425e1 | SIGNOFF PASS (28 checks); setup +2.9 ps, hold +11.2 ps, shift mode +3,589.9 ps |
-| fft_engine, stepping A | top-37, laid out on lane-16 and split-16 | flow and ECO by make at d04e97e | not run; the ECO's own readings are setup +10.3 ps at SS, hold +2.5 ps at FF, flat setup +2.9 ps, 0 router violations; a partial sign-off (power, ir) on its flow stage reads the drop within M7 at 1.25% and 1.40%; the last SIGNOFF PASS was top-36 at 22d179c (setup +10.9 ps, hold +1.3 ps), the RTL before the mends with M8 and M9 straps |
-| fft_engine, stepping B | not made on the mended stepping A | patch re-based at ea18d9f and 57dafb9 | not run; `make eco-rtl` passes (15 bench runs and the lane gate probe); the last SIGNOFF PASS was top-36b at 22d179c |
+| fft_engine, stepping A | top-37, laid out on lane-16 and split-16 | flow and ECO by make at d04e97e, sign-off a25a191 | SIGNOFF FAIL: 28 checks pass, routing fails (2 M5 spacing violations beside lane_clk[0] and lane_clk[2]); setup +10.3 ps at SS, hold +2.5 ps at FF, shift mode +696.8 ps, drop 1.40% within M7, 405.3 mW; the last SIGNOFF PASS was top-36 at 22d179c, the RTL before the mends with M8 and M9 straps |
+| fft_engine, stepping B | not made on the mended stepping A (make respin was stopped, out of memory beside the top's sign-off) | patch re-based at ea18d9f and 57dafb9 | not run; `make eco-rtl` passes (15 bench runs and the lane gate probe); the last SIGNOFF PASS was top-36b at 22d179c |
 
 Closed in this round:
 
@@ -43,10 +46,8 @@ Closed in this round:
   function checks pass on the top (bench, coverage, mutants).
 - The top's supply layers: the grid ends on the M7 straps, which carry
   the pins (locked limit routing.top_supply_layer, M7 at the top and M6
-  in the partitions). On top-37's flow stage, whose grid the ECO keeps,
-  a partial sign-off (`--only power,ir`) reads 1.25% on VDD and 1.40% on
-  VSS against the top's 2%; the signed figure waits for the top's
-  sign-off.
+  in the partitions). Sign-off's ir check passes on top-37 at 1.40%
+  (9.77 mV) against the top's 2%, fed over the M7 pin shapes.
 - scan_en timing: the shift mode leaves scan_en free at every level, with
   a 4.0 ns budget against each of clk and reg_clk at the top, given in
   the integration guide's port budgets. The early sign-off of the top
@@ -55,12 +56,17 @@ Closed in this round:
 Open (signoff/pending):
 
 - top_layout: top-37 is laid out on the current RTL, grid and
-  constraints (make fft_engine-final, 2 h 10 min, and make fft_engine-eco,
-  about 2 h 50 min, on 12 threads), but `signoff run` has not been run on
-  it. Floorplan, SLVT, spare and four-state checks pass on it; flat timing
-  passes setup and hold in both modes and misses skew at FF (core_skew);
-  scan shift and idle power have no result on it yet. The top's sign-off comes next, then stepping B.
-- stepping_b: stepping B has not been made on the mended stepping A.
+  constraints, and its sign-off fails on routing alone: net35328 and
+  u_crossbar/net34351 run on M5 0.048 um from the trunks lane_clk[0] and
+  lane_clk[2], whose rule clock_trunk is 0.072 um wide on M5 with 0.048 um
+  spacing, where the LEF's spacing table asks 0.072 um beside a wire wider
+  than 0.025 um. The router's own report shows neither. Two repairs in
+  the route repair stage did not clear them (the probe
+  flow/fft_engine/trunk_spacing_probe.tcl says how). Every other check
+  passes, and so do the own checks: floorplan, SLVT, spares, four-state,
+  scan shift and idle power; flat timing misses skew at FF (core_skew).
+- stepping_b: stepping B has not been made on the mended stepping A; make
+  respin ran beside the top's sign-off and was killed out of memory.
 - core_skew: flat timing on top-37 reads 94.2 ps at SS and 100.3 ps at
   FF against 100 ps (top-36: 99.4 and 107.8 ps).
 - partition_skew: the lane's skew is 51.3 ps and the split's 66.6 ps on
@@ -71,10 +77,15 @@ Open (signoff/pending):
 
 Weaknesses that are not misses:
 
-- Hold at FF on top-36 was +1.3 ps, on a scan stitch with no cell between
-  two flops, under the ECO's 12 ps margin.
+- Hold at FF on top-37 is +2.5 ps in sign-off, under the ECO's 12 ps
+  margin (top-36: +1.3 ps, on a scan stitch with no cell between two
+  flops).
+- The clock trunk rule's spacing on M5 to M7 (clock_routes.tcl) is below
+  the LEF's spacing beside a wire of its width, which is the cause of
+  top_layout's two violations; the next top layout needs the rule's
+  spacing raised, or its M5 to M7 width brought to the layer's own.
 - The mutants check passes on the top with 4 survivors (its run at commit
-  57dafb9): radix4_kernel first_valid (valid stuck at 1), fft_lane
+  57dafb9, and again on top-37 at a25a191): radix4_kernel first_valid (valid stuck at 1), fft_lane
   read_mask[1] stuck at 1, the split gate's SE inverted, and the register
   port's recapture of reg_rdata while reg_ack is 1 (survivor 100). None
   changes an output under the specification: the kernel's results
@@ -103,12 +114,11 @@ top-35d) were on the RTL before the mends.
 Figures name their run (runs/README.rst). The partitions' figures come
 from lane-16 and split-16 (make from an empty build folder; sign-off at
 fc425e1, with the same figures as lane-14 and split-15). The top's come
-from top-37 where they are marked so (make at d04e97e: the ECO's own
-readings, flat timing, the floorplan, SLVT, spare and four-state checks,
-and a partial sign-off of power and IR on its flow stage), and otherwise
-from top-36 (sign-off, idle power at 22d179c) or earlier runs, laid out
-before this round's RTL mends with M8 and M9 straps, which stand until
-top-37 is signed off (top_layout). Stepping B's come from top-36b (make
+from top-37 where they are marked so (make at d04e97e; its sign-off,
+which fails on routing alone, idle power and scan shift at a25a191; flat
+timing, the floorplan, SLVT, spare and four-state checks at d04e97e), and
+otherwise from earlier runs, laid out before this round's RTL mends with
+M8 and M9 straps. Stepping B's come from top-36b (make
 respin and sign-off at 22d179c) and its own checks from top-35d (3b3c3ea,
 idle power at c5e729b).
 
@@ -116,21 +126,21 @@ idle power at c5e729b).
 |---|---|---|---|
 | column interval | at most 4,608 cycles | 4,608 | signoff bench, test=workload |
 | head of column | stepping A first beat at E + 3 on an idle engine, stepping B at E + 2 | 3 cycles idle, and 2 in stepping B; test=head_window also holds the RTL's measured open-gate window (E + 2 at 58 cycles after the lanes' last work, E + 3 at 73) | bench test=head and test=head_window, make eco-rtl |
-| core clock at SS | 0.909 ns, no negative slack | lane-16 +4.4 ps; split-16 +2.9 ps; top-36 +10.9 ps (sign-off); flat over all levels +2.9 ps on top-37 and on top-36 | signoff slack; flat_timing.sh |
-| hold at FF | no negative slack | lane-16 +11.6 ps; split-16 +11.2 ps; top-36 +1.3 ps; flat +5.2 ps (func), +1.3 ps (shift) on top-36 | signoff slack; flat_timing.sh |
-| scan shift at 100 MHz | timed | scan_en timed in the shift mode at every level: lane-16 +2,593.9 ps and split-16 +3,589.9 ps at SS (from scan_en); the top not yet on a layout (its early sign-off passes); shift mode setup +698.2 ps at SS on top-35; all chains of every level shift in simulation on the routed netlists | signoff slack (shift), scan_shift.py |
+| core clock at SS | 0.909 ns, no negative slack | lane-16 +4.4 ps; split-16 +2.9 ps; top-37 +10.3 ps (sign-off); flat over all levels +2.9 ps on top-37 | signoff slack; flat_timing.sh |
+| hold at FF | no negative slack | lane-16 +11.6 ps; split-16 +11.2 ps; top-37 +2.5 ps (sign-off); flat +6.6 ps (func), +2.5 ps (shift) on top-37 | signoff slack; flat_timing.sh |
+| scan shift at 100 MHz | timed | scan_en timed in the shift mode at every level: lane-16 +2,593.9 ps and split-16 +3,589.9 ps at SS (from scan_en); top-37 +696.8 ps at SS; all chains of every level shift in simulation on the routed netlists (the top's 24 chains on top-37) | signoff slack (shift), scan_shift.py |
 | SLVT share | at most 28% a level | lane-16 26.9%; split-16 27.4%; top-37 16.2% | slvt_share.py |
 | partition utilization | 54% (the floorplan check holds 53% to 54%) | lane-16 53.7%; split-16 55.5% (open) | check_floorplan.py |
 | die area | at most 21,920 (lane), 15,930 (split), 165,300 um2 (top) | lane 21,919 um2, split 15,921 um2, top 165,170 um2 (517.536 x 319.14 um) | signoff goals |
 | top shape | 1.6:1, channels at most 12 um | 1.622:1 within the check's 3%, channels 10.01 um, the control cluster 117 um | floorplan check |
 | pin sides | input west, output east, register port and clocks south | every port on its edge | floorplan check |
-| routing layers | partitions M1-M6, top M1-M7, supply included | signal wires within M2-M7 on top-35, within M2-M6 on the partitions; supply grid and pins within M6 in the partitions; top-37's signal wires within M2-M7 (floorplan check), and its grid and pins end on M7 (top-35 and top-36 had M8 and M9 straps); sign-off's routing check not yet run on top-37 | floorplan check, signoff routing |
-| static IR drop | 3% (2% top, 1% partition) | lane-16 0.45%; split-16 0.29%; within M7 on top-37's flow stage, from a partial sign-off (power, ir): VDD 1.25%, VSS 1.40%, each partition's own power at its instance (top-35 with the M8 and M9 straps: 1.59% and 1.77%) | signoff ir |
-| skew | within 100 ps over the core domain, 50 ps in a partition | flat 94.2 ps at SS and 100.3 ps at FF on top-37 (open; top-36 99.4 and 107.8 ps); lane-16 51.3 ps, split-16 66.6 ps (open); port skew 21.3 ps on top-35 against 45.45 ps | flat_timing.sh, signoff clocks |
-| idle power | at most 15% of full load | 12.12% on top-36 (busy 189.70 mW, idle 22.99 mW); 12.12% on stepping B (top-35d) | idle_power.py |
-| power | reported | 405.4 mW at TT on the workload (top-36, partitions' own runs included) | signoff power |
+| routing layers | partitions M1-M6, top M1-M7, supply included | signal wires within M2-M7 on top-35, within M2-M6 on the partitions; supply grid and pins within M6 in the partitions; top-37's signal wires within M2-M7 (floorplan check), and its grid and pins end on M7 (top-35 and top-36 had M8 and M9 straps); sign-off's routing check on top-37 finds no open, short or wire outside the die, and 2 M5 spacing violations (top_layout) | floorplan check, signoff routing |
+| static IR drop | 3% (2% top, 1% partition) | lane-16 0.45%; split-16 0.29%; top-37 1.40% (9.77 mV) within M7, each partition's own power at its instance | signoff ir |
+| skew | within 100 ps over the core domain, 50 ps in a partition | flat 94.2 ps at SS and 100.3 ps at FF on top-37 (open; top-36 99.4 and 107.8 ps); lane-16 51.3 ps, split-16 66.6 ps (open); sign-off's clocks check passes on top-37 (clock skew 88.7 ps, port skew 51.2 ps) | flat_timing.sh, signoff clocks |
+| idle power | at most 15% of full load | 12.07% on top-37 (busy 189.67 mW, idle 22.89 mW); 12.12% on stepping B (top-35d) | idle_power.py |
+| power | reported | 405.3 mW at TT on the workload (top-37, partitions' own runs included) | signoff power |
 | spare cells | 2% of cell area, 30 um coverage | lane 2.45%, 21.4 um; split 2.47%, 21.3 um; top-37 2.57%, 23.5 um | spare_coverage.py |
-| DRC and LVS | clean | every level: DRC deck and LVS pass, router 0 violations (top-35 after the route repair) | signoff drc, lvs, routing |
+| DRC and LVS | clean | DRC deck and LVS pass on every level; router 0 violations on the partitions; top-37's routing check fails on 2 M5 spacing violations (top_layout) | signoff drc, lvs, routing |
 | bench, coverage, mutants | all runs pass; 90% lines and branches | every bench run; coverage and mutants pass on every level | signoff on every level |
 | cells (estimates) | top 11,000, lane 24,000, split 20,000; planned top 18,000 at RTL freeze | top 39,156 synthesized cells in sign-off's count (35,023 buffers and ties aside on top-32), within sign-off's ceiling for the planned 36,000; lane 55,548, split 45,165 at synthesis | signoff size |
 
