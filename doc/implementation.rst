@@ -803,7 +803,8 @@ script                     flow hook                  work
                                                       top's register tree or ahead of the
                                                       root gates
 ``clock_routes.tcl``       ``PRE_GLOBAL_ROUTE_TCL``   the clock_trunk rule on the trunks'
-                                                      long segments
+                                                      long segments, its widths and spacing
+                                                      check from ``trunk_rule.tcl``
 ``eco_clock.tcl``          ``ECO_CLOCK_TCL``          ``eco_trunks.tcl``, then
                            (``-eco`` target)          ``eco_limits.tcl``
 ``views.tcl``              (``-views`` target)        partition views, one corner a session,
@@ -914,10 +915,20 @@ Top routing
 
 The top routes signals on M2 to M7. Before global routing,
 ``clock_routes.tcl`` gives each trunk's long segments, from the root gate
-through its repeaters, the non-default rule clock_trunk at double width and
-spacing. The clock tree stage balanced the trunks with their wires
-estimated on M5, and a wide routed trunk keeps less resistance and coupling
-than a default wire, so the balance drifts less once routed. The short last
+through its repeaters, the non-default rule clock_trunk at double spacing,
+double width on M2 and M3 and the layer's own width on M4 to M7
+(``trunk_rule.tcl``). The clock tree stage balanced the trunks with their
+wires estimated on M5, and a routed trunk at double spacing keeps less
+coupling than a default wire, so the balance drifts less once routed.
+Until run top-37 the rule was three times the minimum wide on M5 to M7 at
+twice the minimum spacing, under the technology LEF's spacing table beside
+a wire of that width, and top-37's sign-off found two signal wires 0.048
+um from its M5 trunks. On a probe the detailed router kept other nets at
+the table's spacing from a wide wire of the rule neither with the rule's
+spacing raised to the table's nor with its hard spacing set, so the rule
+now keeps to widths beside which the table asks no more than the layer's
+minimum spacing, and ``trunk_rule.tcl`` stops the flow where it would not.
+The short last
 stub into the partition's clock pin keeps the default rule, because with
 the wide rule on the stubs the global router looped for 50 minutes at
 lane 2's pin. In run top-27b eight trunk nets took the rule.

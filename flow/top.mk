@@ -72,14 +72,14 @@ fft_engine-cts: fft_engine-views
 # The partitions' GDS, which the top's GDS takes in, come from the
 # databases that the stamps read.
 TOP_FLOW_TCL = $(addprefix flow/fft_engine/,config.mk outline.tcl macros.tcl scan.tcl pdn.tcl pins.tcl \
-  pre_place.tcl spare_groups.tcl regions.tcl release_regions.tcl risers.tcl riser_taps.tcl trunks.tcl clock_routes.tcl) \
+  pre_place.tcl spare_groups.tcl regions.tcl release_regions.tcl risers.tcl riser_taps.tcl trunks.tcl clock_routes.tcl trunk_rule.tcl) \
   $(addprefix flow/common/,cts_pre.tcl chains.tcl cts_post.tcl spares.tcl)
 top_final_stamp = --inputs 'rtl/*.sv' designs/fft_engine.json 'constraints/fft_engine*.sdc' $(TOP_FLOW_TCL) \
   $(VIEW_FILES) $(PARTITION_DATABASES) $(FLOW_INPUTS) \
   --outputs $(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.gds \
   --setting 'threads=$(TOP_THREADS)' 'dont_use=$(TOP_DONT_USE)' 'stage=$(PARTITION_STAGE)'
 top_eco_rounds_stamp = --inputs $(addprefix $(TOP_RESULTS)/6_final.,odb sdc) flow/common/eco.tcl \
-  flow/fft_engine/eco.mk flow/fft_engine/eco_clock.tcl flow/fft_engine/eco_leaf_window.tcl flow/fft_engine/eco_trunks.tcl flow/fft_engine/eco_limits.tcl flow/fft_engine/eco_leftover.tcl flow/fft_engine/eco_trunk_rule.tcl flow/fft_engine/port_registers.tcl \
+  flow/fft_engine/eco.mk flow/fft_engine/eco_clock.tcl flow/fft_engine/eco_leaf_window.tcl flow/fft_engine/eco_trunks.tcl flow/fft_engine/eco_limits.tcl flow/fft_engine/eco_leftover.tcl flow/fft_engine/eco_trunk_rule.tcl flow/fft_engine/trunk_rule.tcl flow/fft_engine/port_registers.tcl \
   flow/fft_engine/port_window.tcl flow/fft_engine/eco_port_window.tcl flow/fft_engine/eco_round.sdc \
   $(VIEW_FILES) $(PARTITION_DATABASES) $(FLOW_INPUTS) \
   --outputs $(addprefix $(TOP_RESULTS)/7_eco_2.,odb sdc spef) $(TOP_BUILD)/reports/asap7/fft_engine/base/7_eco_2_drc.rpt \

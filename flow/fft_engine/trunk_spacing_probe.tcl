@@ -5,8 +5,8 @@
 #   read_db build/fft_engine/results/asap7/fft_engine/base/7_eco.odb,
 #   sources this file, calls trunk_rule_spacing and then trunks_too_near.
 #
-# The clock tree stage gives the trunks the rule clock_trunk
-# (clock_routes.tcl): on M5 to M7 three times the layer's minimum width,
+# Until top-37 the clock tree stage gave the trunks the rule clock_trunk
+# (clock_routes.tcl) on M5 to M7 at three times the layer's minimum width,
 # 0.072 um on M5 and 0.096 um on M6 and M7, at twice the layer's minimum
 # spacing, 0.048 um on M5 and 0.064 um on M6 and M7. The technology LEF's
 # spacing table asks 0.072 um beside a wire wider than 0.025 um on these
@@ -25,6 +25,11 @@
 #   FLW-0973);
 # - taking the wires off the two trunks instead: the first attempt's route
 #   had not ended after 2 h 25 min and was stopped.
+#
+# The flow now gives the rule the layer's own width on M4 to M7 and stops
+# where the table asks more than the layer's minimum spacing beside it
+# (trunk_rule.tcl); the probe measures a layout from before that change,
+# or checks a new one.
 #
 # trunk_rule_spacing raises each layer rule's spacing of clock_trunk to the
 # table's value at the rule's width where that is the larger.
