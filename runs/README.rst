@@ -218,3 +218,6 @@ Records
 * ``reset_mends.rst``: lane-16, split-16 and top-37, the three mends at
   reset and init with their tests, the top's grid within M7, scan_en timed
   in the shift mode, and the partitions' rebuild.
+* ``trunk_rule.rst``: the clock trunk rule against the router and the
+  LEF's spacing table, the rule's new widths, and the partitions' flows
+  made again from an empty build folder.

@@ -16,26 +16,46 @@ with 46 SRAM banks in all.
 
 **The design is not signed off.** A design with an open item is not
 signed off, and signoff/pending lists every open item with its best
-figure and its cause. The RTL of the top changed in this round (three
-mends at reset and init), the top's grid and supply pins now end on M7,
-and scan_en is timed in the shift mode at every level (record Mends at
-reset and init, the top's grid within M7, and scan_en timing). Both
-partitions were rebuilt by make from an empty build folder and sign
-off. The top was laid out again by make on them (top-37, flow and ECO).
-Its sign-off (`signoff run signoff/fft_engine.toml --record`, at a25a191)
-passes 28 checks and fails one: routing, with two M5 signal wires 0.048 um
-from the clock trunks where the LEF asks 0.072 um (record Mends at reset
-and init, section Sign-off of top-37). So neither stepping has a
-signed-off layout of the current design.
+figure and its cause. The RTL of the top changed in an earlier round
+(three mends at reset and init), the top's grid and supply pins end on
+M7, and scan_en is timed in the shift mode at every level (record Mends
+at reset and init, the top's grid within M7, and scan_en timing). Both
+partitions sign off (lane-16 and split-16). The top was laid out on them
+(top-37), and its sign-off (`signoff run signoff/fft_engine.toml
+--record`, at a25a191) passes 28 checks and fails one: routing, with two
+M5 signal wires 0.048 um from the clock trunks where the LEF asks 0.072
+um (same record, section Sign-off of top-37).
+
+This round (record The clock trunk rule's width, and the partitions made
+again) found the cause in the router and mended the top's flow and ECO
+(commit b229560): on a probe, the detailed router kept other nets 0.048
+um from a 0.072 um wire of the trunk rule whatever the rule's spacing,
+hard or not, so the rule now takes the layer's own width on M4 to M7,
+where the LEF's table asks no more than the layer's minimum spacing, and
+the flow stops if it would not. The build folder was empty at the start
+of this round, so the partitions had to be made again first; their
+flows ended (0 violations) but their ECOs had not when the round ended,
+and the top has not been laid out with the mended rule. So neither
+stepping has a signed-off layout of the current design.
 
 | level | run | commits | sign-off |
 |---|---|---|---|
 | fft_lane | lane-16, rebuilt by make from an empty build folder | flow and ECO files last changed at e441366, sign-off fc425e1 | SIGNOFF PASS (28 checks); setup +4.4 ps at SS, hold +11.6 ps at FF, shift mode with scan_en timed +2,593.9 ps |
 | fft_split | split-16, rebuilt by make from an empty build folder | flow and ECO files last changed at e441366, sign-off fc425e1 | SIGNOFF PASS (28 checks); setup +2.9 ps, hold +11.2 ps, shift mode +3,589.9 ps |
-| fft_engine, stepping A | top-37, laid out on lane-16 and split-16 | flow and ECO by make at d04e97e, sign-off a25a191 | SIGNOFF FAIL: 28 checks pass, routing fails (2 M5 spacing violations beside lane_clk[0] and lane_clk[2]); setup +10.3 ps at SS, hold +2.5 ps at FF, shift mode +696.8 ps, drop 1.40% within M7, 405.3 mW; the last SIGNOFF PASS was top-36 at 22d179c, the RTL before the mends with M8 and M9 straps |
+| fft_engine, stepping A | top-37, laid out on lane-16 and split-16 with the trunk rule before b229560 | flow and ECO by make at d04e97e, sign-off a25a191 | SIGNOFF FAIL: 28 checks pass, routing fails (2 M5 spacing violations beside lane_clk[0] and lane_clk[2]); setup +10.3 ps at SS, hold +2.5 ps at FF, shift mode +696.8 ps, drop 1.40% within M7, 405.3 mW; the last SIGNOFF PASS was top-36 at 22d179c, the RTL before the mends with M8 and M9 straps; not laid out again with the mended trunk rule |
 | fft_engine, stepping B | not made on the mended stepping A (make respin was stopped, out of memory beside the top's sign-off) | patch re-based at ea18d9f and 57dafb9 | not run; `make eco-rtl` passes (15 bench runs and the lane gate probe); the last SIGNOFF PASS was top-36b at 22d179c |
 
-Closed in this round:
+Done in this round:
+
+- The cause of top-37's routing failure, and its mend in the top's flow
+  and ECO (flow/fft_engine/trunk_rule.tcl, commit b229560). The mend is
+  in no layout yet; the top's sign-off routing check is its test.
+- The partitions' flows made again by make from an empty build folder,
+  at the committed files and four threads: the lane's detailed route took
+  5,711 s and the split's 3,477 s, each to 0 violations. Their ECOs were
+  still running when the round ended.
+
+Closed in the previous round (record Mends at reset and init):
 
 - The three RTL faults, each with a test that fails on the RTL before
   the mend and passes after it: a first beat held after an early tlast
@@ -58,13 +78,14 @@ Open (signoff/pending):
 - top_layout: top-37 is laid out on the current RTL, grid and
   constraints, and its sign-off fails on routing alone: net35328 and
   u_crossbar/net34351 run on M5 0.048 um from the trunks lane_clk[0] and
-  lane_clk[2], whose rule clock_trunk is 0.072 um wide on M5 with 0.048 um
-  spacing, where the LEF's spacing table asks 0.072 um beside a wire wider
-  than 0.025 um. The router's own report shows neither. Two repairs in
-  the route repair stage did not clear them (the probe
-  flow/fft_engine/trunk_spacing_probe.tcl says how). Every other check
-  passes, and so do the own checks: floorplan, SLVT, spares, four-state,
-  scan shift and idle power; flat timing misses skew at FF (core_skew).
+  lane_clk[2], whose rule clock_trunk was 0.072 um wide on M5, where the
+  LEF's spacing table asks 0.072 um beside a wire wider than 0.025 um.
+  The flow and ECO now give the rule the layer's own width on M4 to M7
+  (b229560), which no layout has yet; the next top layout needs about
+  5 h (flow 2 h 10 min, ECO 2 h 50 min on 12 threads) and its sign-off
+  about 4 h at -j 4. Every other check passes on top-37, and so do the
+  own checks: floorplan, SLVT, spares, four-state, scan shift and idle
+  power; flat timing misses skew at FF (core_skew).
 - stepping_b: stepping B has not been made on the mended stepping A; make
   respin ran beside the top's sign-off and was killed out of memory.
 - core_skew: flat timing on top-37 reads 94.2 ps at SS and 100.3 ps at
@@ -80,10 +101,16 @@ Weaknesses that are not misses:
 - Hold at FF on top-37 is +2.5 ps in sign-off, under the ECO's 12 ps
   margin (top-36: +1.3 ps, on a scan stitch with no cell between two
   flops).
-- The clock trunk rule's spacing on M5 to M7 (clock_routes.tcl) is below
-  the LEF's spacing beside a wire of its width, which is the cause of
-  top_layout's two violations; the next top layout needs the rule's
-  spacing raised, or its M5 to M7 width brought to the layer's own.
+- The trunks at the layer's own width on M5 to M7 have three times the
+  resistance of top-37's: about 15 to 20 ps more a 100 um segment by an
+  Elmore estimate, varying with each partition's distance. The ECO trims
+  the trunks on routed parasitics, but the core domain's skew (core_skew,
+  100.3 ps at FF on top-37) has not been read with the new rule.
+- The detailed router does not keep other nets at a non-default rule's
+  spacing where that is over the layer's minimum, hard spacing or not,
+  and its own check does not report the table's wide-wire spacing there
+  (record The clock trunk rule's width). The flow avoids such widths;
+  this is a weakness of the router, not a sign-off item.
 - The mutants check passes on the top with 4 survivors (its run at commit
   57dafb9, and again on top-37 at a25a191): radix4_kernel first_valid (valid stuck at 1), fft_lane
   read_mask[1] stuck at 1, the split gate's SE inverted, and the register
