@@ -67,11 +67,18 @@ fft_lane-final fft_lane-eco`` and the split's ran from the committed
 files at four threads each, the inputs of lane-16 and split-16. Their
 flows ended with the router at 0 violations; the lane's detailed route
 took 5,711 s (lane-16: 5,920 s) and the split's 3,477 s (split-16:
-3,550 s). The flows' stamps were written. Their ECOs were still running
-when the round ended (the lane in its first round's route, the split in
-its second round's), so they have no 7_eco, no views for the top, and no
-sign-off or comparison with lane-16's and split-16's figures from this
-round.
+3,550 s). The ECOs then ran (lane 56 minutes, split 55 minutes) and all
+four stamps were written. ``signoff run signoff/fft_lane.toml --only
+slack`` and the split's, each with its own --out (so SIGNOFF PARTIAL, not
+a sign-off), read the same slack as lane-16's and split-16's sign-offs::
+
+  fft_lane   setup_slack_ns=0.004398 hold_slack_ns=0.011633
+  fft_split  setup_slack_ns=0.002877 hold_slack_ns=0.011179
+
+and the ECOs' SLVT counts equal theirs (17,294 of 64,311 cells in the
+lane, 14,624 of 53,426 in the split). The other checks were not run on
+these databases in this round; the partitions stand on lane-16's and
+split-16's sign-offs at fc425e1, from the same inputs.
 
 What was not run
 ----------------

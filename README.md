@@ -34,8 +34,9 @@ hard or not, so the rule now takes the layer's own width on M4 to M7,
 where the LEF's table asks no more than the layer's minimum spacing, and
 the flow stops if it would not. The build folder was empty at the start
 of this round, so the partitions had to be made again first; their
-flows ended (0 violations) but their ECOs had not when the round ended,
-and the top has not been laid out with the mended rule. So neither
+flows and ECOs ended, with the same setup and hold slack as lane-16 and
+split-16 (a slack-only run of sign-off), but the top has not been laid
+out with the mended rule. So neither
 stepping has a signed-off layout of the current design.
 
 | level | run | commits | sign-off |
@@ -52,8 +53,10 @@ Done in this round:
   in no layout yet; the top's sign-off routing check is its test.
 - The partitions' flows made again by make from an empty build folder,
   at the committed files and four threads: the lane's detailed route took
-  5,711 s and the split's 3,477 s, each to 0 violations. Their ECOs were
-  still running when the round ended.
+  5,711 s and the split's 3,477 s, each to 0 violations, and their ECOs
+  56 and 55 minutes. `signoff run --only slack` on each reads lane-16's
+  and split-16's slack to the femtosecond (+4.398 and +11.633 ps, +2.877
+  and +11.179 ps).
 
 Closed in the previous round (record Mends at reset and init):
 
