@@ -920,18 +920,14 @@ double width on M2 and M3 and the layer's own width on M4 to M7
 (``trunk_rule.tcl``). The clock tree stage balanced the trunks with their
 wires estimated on M5, and a routed trunk at double spacing keeps less
 coupling than a default wire, so the balance drifts less once routed.
-Until run top-37 the rule was three times the minimum wide on M5 to M7 at
-twice the minimum spacing, under the technology LEF's spacing table beside
-a wire of that width, and top-37's sign-off found two signal wires 0.048
-um from its M5 trunks. On a probe the detailed router kept other nets at
-the table's spacing from a wide wire of the rule neither with the rule's
-spacing raised to the table's nor with its hard spacing set, so the rule
-now keeps to widths beside which the table asks no more than the layer's
-minimum spacing, and ``trunk_rule.tcl`` stops the flow where it would not.
-The short last
-stub into the partition's clock pin keeps the default rule, because with
-the wide rule on the stubs the global router looped for 50 minutes at
-lane 2's pin. In run top-27b eight trunk nets took the rule.
+The layer's own width on M4 to M7 is the widest at which the technology
+LEF's spacing table asks no more than the layer's minimum beside the
+rule's wire; the detailed router keeps other nets at the rule's spacing
+only there, and ``trunk_rule.tcl`` stops the flow where the table would ask
+more. The short last stub into the partition's clock pin keeps the
+default rule, because with the rule on the stubs the global router looped
+for 50 minutes at lane 2's pin (run top-27b, where eight trunk nets took
+the rule).
 
 Repair at global route runs (``SKIP_INCREMENTAL_REPAIR = 0``). It once
 stalled for over ten minutes on the scan_out ports' paths, and the routed

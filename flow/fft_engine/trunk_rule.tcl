@@ -1,28 +1,20 @@
 # Layer widths of the clock trunk rule, and the check of its spacing
 # (sourced by clock_routes.tcl in the flow and eco_trunk_rule.tcl in the ECO)
 #
-# Widths: on M4 to M7 the flow's KLayout deck breaks a wire whose width is
-# an even multiple of the layer's minimum (M4.W.3 to M7.W.3), and on top-32
-# the double-width M4 wires into the first repeaters left six Rect Only
-# violations, so M4 took the layer's own width from then on.
-#
-# Spacing: the technology LEF's spacing table asks 0.072 um beside a wire
-# 0.025 um wide or wider on M4 and M5, and 0.033 um or wider on M6 and M7,
-# where the layer's minimum is 0.024 um (M4, M5) and 0.032 um (M6, M7).
-# Top-37's trunks were three times the minimum wide on M5 to M7 (0.072 and
-# 0.096 um) at twice the minimum spacing, and its sign-off's routing check
-# found two signal wires 0.048 um from M5 trunks; the router's own check
-# found neither. A probe on the platform's gcd design, routed with a third
-# of its nets on this rule at those widths (outside the repository, in
-# session 18), gave the same route three times: at the rule's spacing of
-# twice the minimum, at the table's 0.072 um, and at 0.072 um with the
-# rule's hard spacing set, a signal wire stood 0.048 um from a 0.072 um M5
-# wire of the rule each time. At the layer's own width on M5 to M7 no wire
-# of it was nearer than the table asks. The router keeps other nets at the
+# Widths: the rule takes the layer's own width on M4 to M7 and twice the
+# width on M2 and M3. On M4 to M7 the technology LEF's spacing table asks
+# 0.072 um beside a wire 0.025 um wide or wider (M4, M5) or 0.033 um or
+# wider (M6, M7), more than the layer's minimum of 0.024 um (M4, M5) and
+# 0.032 um (M6, M7). The detailed router keeps other nets at a non-default
 # rule's spacing only where the table asks no more than the layer's
-# minimum, so the rule takes the layer's own width on M4 to M7 and keeps
-# twice the minimum spacing there; M2 and M3, which have no spacing table,
-# keep twice the width and spacing.
+# minimum beside the rule's width, so a wider trunk on these layers would
+# let signal wires stand under the table's spacing, where the sign-off's
+# routing check fails and the router's own check does not. The flow's
+# KLayout deck also breaks a wire whose width is an even multiple of the
+# layer's minimum on M4 to M7 (M4.W.3 to M7.W.3). M2 and M3 have no
+# spacing table.
+#
+# Spacing: twice the layer's minimum on every layer of the rule.
 #
 # trunk_rule_widths sets the widths, then fails with FLW-925 where the
 # table asks more beside the rule's width than the layer's minimum
