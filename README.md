@@ -14,85 +14,62 @@ with 46 SRAM banks in all.
 
 ## Status
 
-**The design is not signed off.** A design with an open item is not
-signed off, and signoff/pending lists every open item with its best
-figure and its cause. The RTL of the top changed in an earlier round
-(three mends at reset and init), the top's grid and supply pins end on
-M7, and scan_en is timed in the shift mode at every level (record Mends
-at reset and init, the top's grid within M7, and scan_en timing). Both
-partitions sign off (lane-16 and split-16). The top was laid out on them
-(top-37), and its sign-off (`signoff run signoff/fft_engine.toml
---record`, at a25a191) passes 28 checks and fails one: routing, with two
-M5 signal wires 0.048 um from the clock trunks where the LEF asks 0.072
-um (same record, section Sign-off of top-37).
+**The design is not signed off.** signoff/pending lists every open item
+with its best figure and its cause.
 
-This round (record The clock trunk rule's width, and the partitions made
-again) found the cause in the router and mended the top's flow and ECO
-(commit b229560): on a probe, the detailed router kept other nets 0.048
-um from a 0.072 um wire of the trunk rule whatever the rule's spacing,
-hard or not, so the rule now takes the layer's own width on M4 to M7,
-where the LEF's table asks no more than the layer's minimum spacing, and
-the flow stops if it would not. The build folder was empty at the start
-of this round, so the partitions had to be made again first; their
-flows and ECOs ended, with the same setup and hold slack as lane-16 and
-split-16 (a slack-only run of sign-off), but the top has not been laid
-out with the mended rule. So neither
-stepping has a signed-off layout of the current design.
+The RTL of both steppings holds the three mends at reset and init, each
+with a test that fails without it (init_held_beat, reg_reset_twice and
+read_across_reset). A first beat held after an early tlast loads with the
+old tables before a pending generation and counts in STATUS.busy, every
+reg_rst_n pulse that a rising reg_clk edge sees cancels the request that
+is high at its first edge, and read data keeps its value through rst_n.
+The function checks pass on every level. The top's grid and supply pins
+end on M7, and scan_en is timed in the shift mode at every level.
 
-| level | run | commits | sign-off |
+Both partitions sign off (lane-16 and split-16). The top's last finished
+layout is top-37, and its sign-off fails on routing alone: two M5 signal
+wires run 0.048 um from the clock trunks lane_clk[0] and lane_clk[2],
+where the LEF's spacing table asks 0.072 um beside the trunk rule's
+0.072 um wire (record Mends at reset and init, section Sign-off of
+top-37). The detailed router does not keep a non-default rule's spacing
+where the table asks more than the layer's minimum, so the flow and ECO
+give the trunk rule the layer's own width on M4 to M7, where the table
+asks only the minimum, and stop with FLW-925 or FLW-926 where it would
+ask more (flow/fft_engine/trunk_rule.tcl). No finished layout of the top
+has this rule, so neither stepping has a signed-off layout of the
+current design, and no hand-off views or release run exist of it.
+
+The build folder holds every database, and it has been empty at the
+start of each of the last three working sessions. From an empty folder
+the work left takes about 18 hours in one chain: the partitions' flows
+and ECOs about 4 hours, the top's flow and ECO about 5 hours, its
+sign-off about 4 hours, the respin 40 minutes and stepping B's sign-off
+about 3 hours. A working session lasts 8 hours, so the top has not been
+laid out again since the rule changed (records The clock trunk rule's
+width, and the partitions made again, and The partitions made a third
+time).
+
+| level | last finished layout | commits | sign-off |
 |---|---|---|---|
 | fft_lane | lane-16, rebuilt by make from an empty build folder | flow and ECO files last changed at e441366, sign-off fc425e1 | SIGNOFF PASS (28 checks); setup +4.4 ps at SS, hold +11.6 ps at FF, shift mode with scan_en timed +2,593.9 ps |
 | fft_split | split-16, rebuilt by make from an empty build folder | flow and ECO files last changed at e441366, sign-off fc425e1 | SIGNOFF PASS (28 checks); setup +2.9 ps, hold +11.2 ps, shift mode +3,589.9 ps |
-| fft_engine, stepping A | top-37, laid out on lane-16 and split-16 with the trunk rule before b229560 | flow and ECO by make at d04e97e, sign-off a25a191 | SIGNOFF FAIL: 28 checks pass, routing fails (2 M5 spacing violations beside lane_clk[0] and lane_clk[2]); setup +10.3 ps at SS, hold +2.5 ps at FF, shift mode +696.8 ps, drop 1.40% within M7, 405.3 mW; the last SIGNOFF PASS was top-36 at 22d179c, the RTL before the mends with M8 and M9 straps; not laid out again with the mended trunk rule |
-| fft_engine, stepping B | not made on the mended stepping A (make respin was stopped, out of memory beside the top's sign-off) | patch re-based at ea18d9f and 57dafb9 | not run; `make eco-rtl` passes (15 bench runs and the lane gate probe); the last SIGNOFF PASS was top-36b at 22d179c |
-
-Done in this round:
-
-- The cause of top-37's routing failure, and its mend in the top's flow
-  and ECO (flow/fft_engine/trunk_rule.tcl, commit b229560). The mend is
-  in no layout yet; the top's sign-off routing check is its test.
-- The partitions' flows made again by make from an empty build folder,
-  at the committed files and four threads: the lane's detailed route took
-  5,711 s and the split's 3,477 s, each to 0 violations, and their ECOs
-  56 and 55 minutes. `signoff run --only slack` on each reads lane-16's
-  and split-16's slack to the femtosecond (+4.398 and +11.633 ps, +2.877
-  and +11.179 ps).
-
-Closed in the previous round (record Mends at reset and init):
-
-- The three RTL faults, each with a test that fails on the RTL before
-  the mend and passes after it: a first beat held after an early tlast
-  now loads with the old tables before a pending generation, and counts
-  in STATUS.busy; every reg_rst_n pulse that a rising reg_clk edge sees
-  cancels the request that is high at its first edge; and read data
-  keeps its value through rst_n, so an acknowledged read carries it. The
-  function checks pass on the top (bench, coverage, mutants).
-- The top's supply layers: the grid ends on the M7 straps, which carry
-  the pins (locked limit routing.top_supply_layer, M7 at the top and M6
-  in the partitions). Sign-off's ir check passes on top-37 at 1.40%
-  (9.77 mV) against the top's 2%, fed over the M7 pin shapes.
-- scan_en timing: the shift mode leaves scan_en free at every level, with
-  a 4.0 ns budget against each of clk and reg_clk at the top, given in
-  the integration guide's port budgets. The early sign-off of the top
-  passes constrained, exceptions and sdc with it.
+| fft_engine, stepping A | top-37, laid out on lane-16 and split-16 with the trunk rule before b229560 | flow and ECO by make at d04e97e, sign-off a25a191 | SIGNOFF FAIL: 28 checks pass, routing fails (2 M5 spacing violations beside lane_clk[0] and lane_clk[2]); setup +10.3 ps at SS, hold +2.5 ps at FF, shift mode +696.8 ps, drop 1.40% within M7, 405.3 mW; the last SIGNOFF PASS is top-36 at 22d179c, the RTL before the mends with M8 and M9 straps |
+| fft_engine, stepping B | top-36b, the respin of top-36, the RTL before the mends | make respin and sign-off at 22d179c | SIGNOFF PASS at 22d179c; not made on the mended stepping A; `make eco-rtl` passes on the mended RTL (15 bench runs and the lane gate probe) |
 
 Open (signoff/pending):
 
-- top_layout: top-37 is laid out on the current RTL, grid and
-  constraints, and its sign-off fails on routing alone: net35328 and
-  u_crossbar/net34351 run on M5 0.048 um from the trunks lane_clk[0] and
-  lane_clk[2], whose rule clock_trunk was 0.072 um wide on M5, where the
-  LEF's spacing table asks 0.072 um beside a wire wider than 0.025 um.
-  The flow and ECO now give the rule the layer's own width on M4 to M7
-  (b229560), which no layout has yet; the next top layout needs about
-  5 h (flow 2 h 10 min, ECO 2 h 50 min on 12 threads) and its sign-off
-  about 4 h at -j 4. Every other check passes on top-37, and so do the
-  own checks: floorplan, SLVT, spares, four-state, scan shift and idle
-  power; flat timing misses skew at FF (core_skew).
-- stepping_b: stepping B has not been made on the mended stepping A; make
-  respin ran beside the top's sign-off and was killed out of memory.
+- top_layout: top-37's sign-off fails on routing (above). The next
+  layout of the top needs about 5 hours (flow 2 h 10 min and ECO
+  2 h 50 min on 12 threads) once the partitions are built, and its
+  sign-off about 4 hours at -j 4. Every other check passes on top-37, and
+  so do the own checks: floorplan, SLVT, spares, four-state, scan shift
+  and idle power. Flat timing misses skew at FF (core_skew).
+- stepping_b: stepping B has not been made on the mended stepping A. The
+  respin starts from stepping A's routed database, so it waits for the
+  top's layout, and its sign-off's [frozen] except list follows the
+  names that the respin prints.
 - core_skew: flat timing on top-37 reads 94.2 ps at SS and 100.3 ps at
-  FF against 100 ps (top-36: 99.4 and 107.8 ps).
+  FF against 100 ps.
 - partition_skew: the lane's skew is 51.3 ps and the split's 66.6 ps on
   lane-16 and split-16, against the plan's 50 ps. Sign-off does not judge
   it.
@@ -107,13 +84,14 @@ Weaknesses that are not misses:
 - The trunks at the layer's own width on M5 to M7 have three times the
   resistance of top-37's: about 15 to 20 ps more a 100 um segment by an
   Elmore estimate, varying with each partition's distance. The ECO trims
-  the trunks on routed parasitics, but the core domain's skew (core_skew,
-  100.3 ps at FF on top-37) has not been read with the new rule.
+  the trunks on routed parasitics, but the core domain's skew with the
+  new rule has not been read on a layout built on the signed-off
+  partitions.
 - The detailed router does not keep other nets at a non-default rule's
   spacing where that is over the layer's minimum, hard spacing or not,
   and its own check does not report the table's wide-wire spacing there
-  (record The clock trunk rule's width). The flow avoids such widths;
-  this is a weakness of the router, not a sign-off item.
+  (record The clock trunk rule's width). The flow avoids such widths.
+  This is a weakness of the router, not a sign-off item.
 - The mutants check passes on the top with 4 survivors (its run at commit
   57dafb9, and again on top-37 at a25a191): radix4_kernel first_valid (valid stuck at 1), fft_lane
   read_mask[1] stuck at 1, the split gate's SE inverted, and the register
@@ -127,17 +105,21 @@ Weaknesses that are not misses:
   here and have no test. Stepping B's last draw (on top-35d) also kept
   survivor 28, a half_timer bit; whether it changes any output of
   stepping B was not looked into.
+- A pending table generation can wait behind back-to-back early-tlast
+  columns, since each held first beat loads before it. This was reasoned
+  from the RTL and not simulated.
+- The register port's reset detector (the reg_rst_n synchronizer and its
+  delayed copy) has no reset, since it samples the reset itself. After
+  power-up it is unknown for up to three reg_clk edges, so a request held
+  high through the first reg_rst_n pulse may be taken or cancelled. This
+  was read in the RTL and not simulated.
 - Bank timing rests on the kit's typical-only bank view, so paths through
   the banks are estimates.
-- make ci took 1,744 s on a clean clone of commit 57dafb9 with an empty
-  HOME while the partitions' ECOs ran beside it; its top early check then
-  failed on the false paths that commit fc425e1 replaced, and that check
-  alone was run again and passes.
 
-Release: no `--release` run was made in this round, and release 1.0 is
-not declared, because the top and stepping B have no layout of the
-current design. The earlier release runs (lane-14, split-15, top-35,
-top-35d) were on the RTL before the mends.
+Release: release 1.0 is not declared, and no `--release` run exists of
+the current design, because the top and stepping B have no layout of it.
+The earlier release runs (lane-14, split-15, top-35, top-35d) were on
+the RTL before the mends.
 
 ## Targets and results
 
@@ -147,7 +129,7 @@ fc425e1, with the same figures as lane-14 and split-15). The top's come
 from top-37 where they are marked so (make at d04e97e; its sign-off,
 which fails on routing alone, idle power and scan shift at a25a191; flat
 timing, the floorplan, SLVT, spare and four-state checks at d04e97e), and
-otherwise from earlier runs, laid out before this round's RTL mends with
+otherwise from earlier runs, laid out before the RTL mends with
 M8 and M9 straps. Stepping B's come from top-36b (make
 respin and sign-off at 22d179c) and its own checks from top-35d (3b3c3ea,
 idle power at c5e729b).
