@@ -92,6 +92,7 @@ top        top-36b   respin, signoff     +10.8     0         +1.3       n/a     
 fft_lane   lane-16   ECO, signoff        +4.4      0         +11.6      0             0        53.7%        93.5 x 234.4
 fft_split  split-16  ECO, signoff        +2.9      0         +11.2      0             0        55.5%        67.9 x 234.4
 top        top-37    ECO, signoff        +10.3     0         +2.5       0             2        n/a          517.5 x 319.1
+top        top-38t   trial route         not read  not read  not read   0             not run  n/a          517.5 x 319.1
 =========  ========  ==================  ========  ========  =========  ============  =======  ===========  =============
 
 lane-10's and lane-13's rows are sign-off's, lane-11's and lane-12's their
@@ -147,6 +148,11 @@ top-37 is the top laid out by make on them with the mended RTL and the
 M7 grid; its row is sign-off's (at a25a191), which fails on routing alone
 with the two M5 spacing violations in its DRC column (record Mends at
 reset and init, section Sign-off of top-37).
+top-38t is a trial of the top's flow on the partitions' floorplan views
+with the trunk rule of commit b229560, routed with no repair after the
+global route; its timing is not read, since those views carry no clock
+tree or wire, and it is not a layout of the top (record The partitions
+made a third time, and a trial route of the top).
 Rows lane-8 and split-8 are sign-off's figures on the ECO stage (lane run 7
 and split run 7 of the ECO script as committed; lane-9 and split-9 rebuilt
 them from a clean checkout byte for byte, so they carry their figures);
@@ -221,3 +227,6 @@ Records
 * ``trunk_rule.rst``: the clock trunk rule against the router and the
   LEF's spacing table, the rule's new widths, and the partitions' flows
   made again from an empty build folder.
+* ``third_build.rst``: the partitions' flows made a third time from an
+  empty build folder, and top-38t, a trial route of the top with the
+  trunk rule's new widths.

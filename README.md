@@ -45,9 +45,10 @@ the work left takes about 18 hours in one chain: the partitions' flows
 and ECOs about 4 hours, the top's flow and ECO about 5 hours, its
 sign-off about 4 hours, the respin 40 minutes and stepping B's sign-off
 about 3 hours. A working session lasts 8 hours, so the top has not been
-laid out again since the rule changed (records The clock trunk rule's
-width, and the partitions made again, and The partitions made a third
-time).
+laid out again since the rule changed. A trial route of the top on the
+partitions' floorplan views tests the rule on the top's outline (run
+top-38t), and the run records on the clock trunk rule's width and on the
+partitions made a third time give the figures.
 
 | level | last finished layout | commits | sign-off |
 |---|---|---|---|
@@ -169,7 +170,7 @@ whose files, settings or tools changed (scripts/stage.py).
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: reference model, function checks with coverage and mutants on every level, the lane through global placement and the split through its floorplan, each with its early sign-off and floorplan check, the check seen to fail on a bad setting and a narrow outline, and the top synthesized on the floorplanned partitions' views with its early sign-off (1,026 s on a clean clone of commit 9caf7c5 with an empty HOME) |
+| `make ci` | the test command: reference model, function checks with coverage and mutants on every level, the lane through global placement and the split through its floorplan, each with its early sign-off and floorplan check, the check seen to fail on a bad setting and a narrow outline, and the top synthesized on the floorplanned partitions' views with its early sign-off (1,538 s on a clean clone of commit cee403c with an empty HOME, beside a partition ECO and a trial route of the top) |
 | `make bench` | the top-level testbench runs |
 | `make bench256` | the same bench at 256 points a lane |
 | `make unit` | unit tests of the multiplier, lane, split and a top-level smoke run |
@@ -182,6 +183,13 @@ whose files, settings or tools changed (scripts/stage.py).
 | `bash scripts/own_checks_b.sh` | flat timing, scan shift, four-state reset and idle power on stepping B, from its sign-off's netlist and parasitics (build/signoff/fft_engine_b) |
 | `make eco-rtl`, `make respin` | stepping B's patch run on a copy of the RTL, and its metal respin of the top |
 | `make handoff` | GDS, abstract, netlist, SPEF and Liberty models at SS, TT and FF for each level and both steppings, stand-alone SDC for both modes, and the spare map (build/handoff) |
+
+flow/fft_engine/trunk_spacing_probe.tcl is outside make and CI. On a
+routed top it lists every other net's wire that comes nearer to a clock
+trunk than the LEF's spacing table asks, which the router's own check
+does not report. It ran on top-37's databases at commit 6179dd8 and on
+the trial route top-38t at commit cee403c (record The partitions made a
+third time, and a trial route of the top).
 
 runs/signoff.csv is written by `signoff run --record`. The documents are in
 doc/: the specification (plan.rst), the interface guide (interface.rst),
