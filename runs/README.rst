@@ -151,7 +151,8 @@ reset and init, section Sign-off of top-37).
 top-38t is a trial of the top's flow on the partitions' floorplan views
 with the trunk rule of commit b229560, routed with no repair after the
 global route; its timing is not read, since those views carry no clock
-tree or wire, and it is not a layout of the top (record The partitions
+tree or wire, its detailed route did not end (1,808 violations after
+three iterations), and it is not a layout of the top (record The partitions
 made a third time, and a trial route of the top).
 Rows lane-8 and split-8 are sign-off's figures on the ECO stage (lane run 7
 and split run 7 of the ECO script as committed; lane-9 and split-9 rebuilt

@@ -28,7 +28,7 @@ The wire lengths equal the previous rebuild's to the micron.
 The ECOs ran after them. The split's first round took 81 minutes and its
 second 53 minutes, both routing to no violation, and the second round's
 SLVT count is split-16's (14,624 of 53,426 cells). Its threshold round
-was running when this record was written. The lane's first round took
+then ended and the split's ECO stamp was written. The lane's first round took
 60 minutes to no violation (its own extraction: setup -5.0 ps at SS,
 hold +11.6 ps at FF, 17,291 SLVT cells of 64,297), and its second round
 was stopped in its route at 15:34 to give the trial route below the
@@ -69,10 +69,13 @@ routes, reached 80% of its first iteration with 10,872 violations and
 was stopped by a guard at 2.4 GB of free memory, to keep the partitions'
 routes alive. The second, at nine threads after the lane's ECO was
 stopped, ended its first iteration with 16,862 violations (at nine
-threads the router's batches differ from the first attempt's) and was in
-its second iteration, at 16.2 GB, when this record was written. The trunk
-spacing probe (flow/fft_engine/trunk_spacing_probe.tcl) is to be run on
-its database once it ends.
+threads the router's batches differ from the first attempt's) and its
+second with 2,695 and its third with 1,808. It was in its fourth
+iteration when the working session's landing time came, so it did not
+end, and neither the trunk spacing probe
+(flow/fft_engine/trunk_spacing_probe.tcl) nor sign-off's routing check
+was run on it. Whether the router keeps other nets at the table's
+spacing beside the new trunks is therefore still untested.
 
 What was not run
 ----------------

@@ -45,10 +45,12 @@ the work left takes about 18 hours in one chain: the partitions' flows
 and ECOs about 4 hours, the top's flow and ECO about 5 hours, its
 sign-off about 4 hours, the respin 40 minutes and stepping B's sign-off
 about 3 hours. A working session lasts 8 hours, so the top has not been
-laid out again since the rule changed. A trial route of the top on the
-partitions' floorplan views tests the rule on the top's outline (run
-top-38t), and the run records on the clock trunk rule's width and on the
-partitions made a third time give the figures.
+laid out again since the rule changed. A trial of the top's flow on the
+partitions' floorplan views (run top-38t) applied the rule's new widths
+with no stop and routed globally with no overflow, but its detailed route
+did not end, so the rule's spacing beside the trunks is untested. The run
+records on the clock trunk rule's width and on the partitions made a
+third time give the figures.
 
 | level | last finished layout | commits | sign-off |
 |---|---|---|---|
@@ -187,9 +189,8 @@ whose files, settings or tools changed (scripts/stage.py).
 flow/fft_engine/trunk_spacing_probe.tcl is outside make and CI. On a
 routed top it lists every other net's wire that comes nearer to a clock
 trunk than the LEF's spacing table asks, which the router's own check
-does not report. It ran on top-37's databases at commit 6179dd8 and on
-the trial route top-38t at commit cee403c (record The partitions made a
-third time, and a trial route of the top).
+does not report. It ran on top-37's databases at commit 6179dd8. The
+trial route top-38t, whose detailed route did not end, was not probed.
 
 runs/signoff.csv is written by `signoff run --record`. The documents are in
 doc/: the specification (plan.rst), the interface guide (interface.rst),
